@@ -1,0 +1,261 @@
+Dabih-SPE interface
+===================
+
+Dabih-SPE takes a stream of 128-bit beats on its west port (run-length coded weights, activations and
+configuration) and returns 32-bit partial sums, done markers and status packets on its east port. This
+document gives everything that can be seen at the ports, so that the block can be verified from it. The
+internal structure is described in the plan.
+
+Ports
+-----
+
+All outputs come straight from registers, and all west inputs go straight into registers. There is one
+clock and one synchronous reset.
+
+============  ====  =====  ==========================================================
+Port          Dir   Width  Meaning
+============  ====  =====  ==========================================================
+clk           in    1      clock, 1.0625 GHz in functional mode, 250 MHz in scan shift
+rst_n         in    1      synchronous reset, active low
+west_valid    in    1      a west beat is offered
+west_ready    out   1      the block takes a beat at this edge if west_valid is high
+west_type     in    2      0 activations, 1 entries of group 0, 2 entries of group 1, 3 configuration
+west_data     in    128    beat payload
+east_valid    out   1      an east beat is offered
+east_ready    in    1      the receiver takes the beat at this edge if east_valid is high
+east_type     out   1      0 sums, 1 packet (status or done marker); low whenever east_valid is low
+east_data     out   128    beat payload
+scan_en       in    1      scan shift enable, held low in functional mode
+scan_in       in    8      scan chain inputs
+scan_out      out   8      scan chain outputs
+============  ====  =====  ==========================================================
+
+A beat moves at a rising edge of clk at which both valid and ready are high. The sender may raise
+west_valid at any time and must hold the beat until it moves. The block may drop west_ready whenever it
+cannot take a beat, and the sender must not read any meaning into that. On the east side the block holds
+east_valid, east_type and east_data until the beat moves, and east_ready may change in any cycle.
+
+Beats
+-----
+
+Entries and lists
+~~~~~~~~~~~~~~~~~
+
+A nonzero weight is coded as an 8-bit entry: the run of skipped zero positions in bits 7 to 4 and a codebook
+code in bits 3 to 0. Each entry advances the position by run + 1, so the first entry of a list lies at
+position run. Code 0 is the zero centroid. An entry with run 15 and code 0 is a filler that skips 16
+positions, and an entry with run 0 and code 0 is padding.
+
+Four entries form a quad (entry k in bits 8k+7 to 8k) and two quads form a 64-bit word (quad 0 in bits 31 to
+0). Each output channel has one list per block of 64 activation positions:
+
+- The list starts on a word boundary. Its first quad is the length quad, whose bits 6 to 0 hold the entry
+  count n. The other bits of the length quad are ignored.
+- The n entries follow, padded to a multiple of four.
+- If the list would end in the middle of a word, one zero quad is added.
+
+A list of n entries therefore takes 1 + ceil((n/4 - 1)/2) words. Legal lengths are 4, 8, ... 64. An all-zero
+channel still sends one quad of padding (n = 4).
+
+Example: a channel with nonzero weights at positions 3 and 40 and codes 5 and 9 is coded as the entries 0x35,
+then a filler 0xF0 (positions 4 to 19), a filler (20 to 35), and 0x49 (position 40), so n = 4 and the list is
+the single word 0x49F0F035_00000004.
+
+An entry beat (west_type 1 for group 0, 2 for group 1) carries two words, word 0 in bits 63 to 0 and word 1
+in bits 127 to 64. Group 0 owns the even output channels and group 1 the odd ones. For each block a group
+sends the lists of its channels in ascending channel order, one after the other. If the group's lists take an
+odd number of words, the last beat is completed with one word that is ignored. A group's lists for one block
+must fit in 256 words.
+
+Activations
+~~~~~~~~~~~
+
+A block holds 64 positions of four output pixels, with signed INT8 activations. Activation beat j of a block
+(west_type 0, j from 0 to 15) carries positions 4j to 4j+3, with position 4j+i of pixel p in bits
+32i+8p+7 to 32i+8p. A block always has exactly 16 activation beats.
+
+Configuration
+~~~~~~~~~~~~~
+
+A configuration beat (west_type 3) carries an opcode in bits 7 to 0.
+
+======  ===========  ==================================================================
+Opcode  Name         Fields
+======  ===========  ==================================================================
+1       codebook     centroid of code k (signed INT8) in bits 8k+7 to 8k, k from 1 to 15
+2       shape        C - 1 in bits 15 to 8, B - 1 in bits 23 to 16
+3       status       none; the block answers with a status packet
+other   unknown      the beat is dropped and error bit 1 is set
+======  ===========  ==================================================================
+
+C is the number of output channels per tile (1 to 256) and B the number of blocks per tile (1 to 256).
+Group 0 takes channels 0, 2, 4, ... and group 1 channels 1, 3, 5, ..., so group 0 has ceil(C/2) lists per
+block and group 1 has floor(C/2). Bits of a configuration beat outside the fields are ignored.
+
+Stream order
+------------
+
+A tile is B blocks. For each block b of the tile the sender sends the entry beats of both groups for block b
+and then the 16 activation beats of block b. The entry beats of the two groups may be interleaved in any
+order. To reach the full rate the sender should alternate the groups, because each group writes one word per
+cycle and so takes a beat every second cycle. The entry beats of block b+1 follow the 16th activation beat of
+block b.
+
+A tile starts with the first entry or activation beat after a tile boundary and ends with the 16th
+activation beat of its block B-1, which is a tile boundary again. Reset leaves the block at a tile boundary.
+
+Status requests (opcode 3) may come anywhere in the stream. Codebook and shape beats (opcodes 1 and 2)
+belong at a tile boundary. There they wait, with west_ready low, until the previous tile's done marker has
+left on the east port, and then take effect for the next tile. Inside a tile they are dropped and error bit 0
+is set, because holding them would block the rest of the tile behind them.
+
+Computation
+-----------
+
+For each channel c, pixel p and block b, the block sum is the sum over the list's entries of
+centroid(code) x activation(position, p), where the position of an entry is taken modulo 64 and centroid(0)
+is 0. Products are signed 8 x 8 bits, and all additions are 32-bit two's complement, wrapping, with no
+rounding or saturation. The partial sum of channel c and pixel p after block b is the block sum in block 0 of
+the tile and the previous partial sum plus the block sum in every later block. After the last block, B-1,
+the four partial sums of each channel leave on the east port as one sum beat.
+
+The codebook in effect is the one loaded by the last opcode 1 before the tile. After reset every centroid is 0.
+The shape after reset is C = 1 and B = 1, so a tile of any other shape must be preceded by opcode 2.
+
+East beats
+----------
+
+=========  =========  ===================================================================
+east_type  Kind       east_data
+=========  =========  ===================================================================
+0          sums       sum of pixel p in bits 32p+31 to 32p, signed
+1          status     bits 3 to 0 = 1, bits 15 to 8 error bits, bits 23 to 16 C - 1,
+                      bits 31 to 24 B - 1, other bits 0
+1          marker     bits 3 to 0 = 2, bits 7 to 4 part number q, bit 8+i the group of the
+                      tile's sum beat 120q + i (0 or 1), bits past the tile's last beat 0
+=========  =========  ===================================================================
+
+Order of sum beats
+~~~~~~~~~~~~~~~~~~
+
+Each group sends its channels' sum beats in ascending channel order. The two groups' beats are interleaved
+in the order in which they win the east slot, which depends on the list lengths, so the receiver does not know
+it in advance. The done marker tells it: after a tile's last sum beat the block sends ceil(C/120) marker
+packets, parts 0, 1, ... in order, whose bits give the group of every sum beat of the tile in the order in
+which the beats left. The i-th beat of group 0 in a tile belongs to channel 2i and the i-th beat of group 1 to
+channel 2i+1.
+
+Example: C = 4, B = 1, lists of lengths 12 and 4 in group 0 and 4 and 4 in group 1. The beats may leave in
+channel order 1, 3, 0, 2. The marker then has bits 8 to 11 equal to 1, 1, 0, 0 (east_data = 0x302, since bit
+8 and bit 9 are set), and the receiver assigns the beats to channels 1, 3, 0 and 2.
+
+Status packets
+~~~~~~~~~~~~~~
+
+A status request is answered through the lowest-priority east slot, so a status packet can appear between
+any two other east beats, but it never changes the order of the others. One status packet can wait at a time.
+A second request waits at the west port until the first packet has been placed in the east queue. The packet
+shows the sticky error bits and the shape at the cycle in which it is formed. Every error caused by a tile is
+recorded by the time that tile's done marker has left.
+
+Error bits
+~~~~~~~~~~
+
+The error bits are sticky. They are read by opcode 3 and cleared only by reset.
+
+===  ===================  =====================================================================
+Bit  Name                 Set when
+===  ===================  =====================================================================
+0    config_in_tile       an opcode 1 or 2 arrives inside a tile (the beat is dropped)
+1    unknown_opcode       a configuration beat has an opcode other than 1, 2 or 3
+2    malformed_length     a length quad holds an n that is not a multiple of 4 in 4 to 64
+3    list_count           a group's lists end early or have surplus words (see below)
+4    bank_overflow        a group's lists for one block take more than 256 words
+5    position_overflow    an entry with a nonzero code lies at position 64 or beyond
+===  ===================  =====================================================================
+
+Stream errors
+~~~~~~~~~~~~~
+
+The block keeps parsing every stream, so that an error never hangs it, and the outcome of each error is
+defined:
+
+- A malformed length n is taken as 4 x min(16, max(1, ceil(n/4))). The list is parsed and computed with this
+  length (for example n = 127 is taken as 64 and n = 0 as 4).
+- The first activation beat of a block ends both groups' lists for that block. A list that is not complete
+  by then, and every later list of the group, counts as missing. A missing list takes one issue cycle and adds
+  zero to the partial sums. Error bit 3 is set.
+- Entry beats of a group that arrive after the group's last list of the block is complete, and before the
+  block's first activation beat, are dropped and error bit 3 is set.
+- Words past the 256th of a group's block are dropped and error bit 4 is set. Every list that does not fit
+  completely counts as missing.
+- An entry with a nonzero code at position 64 or beyond sets error bit 5. Its product still uses the position
+  modulo 64.
+
+Timing seen at the ports
+------------------------
+
+Read schedule
+~~~~~~~~~~~~~
+
+Let A be the edge at which the 16th activation beat of a block moves on the west port. Both groups read the
+first quad of the block at edge A + 2. Each group then reads one quad per cycle, channel after channel:
+a list of n entries (after forcing) takes n/4 reads and a missing list takes one read. A group with no
+channels (group 1 when C = 1) reads nothing.
+
+In the last block of a tile, the quad that holds a channel's last four entries needs an east slot. A group
+asks for it two cycles after the read. If it does not get it, the group reads the same quad again three cycles
+after the first read, and asks again, until it gets the slot. When both groups ask in the same cycle, the group
+that did not receive the most recent slot wins. After reset group 0 wins the first tie. A slot is also refused
+while the east queue has no room for the beat, which happens only under east back-pressure.
+
+Latency
+~~~~~~~
+
+A channel's sum beat is loaded into the east output register exactly 9 cycles after the edge at which its last
+quad was read (the read that won the slot). With east_ready high and no earlier beat waiting, east_valid is high
+with the beat from edge R + 9 and the beat moves at edge R + 10. The latency is the same for every channel.
+
+A block's activation beats are taken only once the previous block's last quads have passed the gather, so the
+16 beats of block b+1 start to move a few cycles after the last read of block b.
+
+Reset
+-----
+
+rst_n is sampled at every rising edge of clk. Let k be the first edge at which it is sampled low.
+
+- A west beat that moves at edge k is dropped, together with all work in flight. An east beat that moves at
+  edge k has left the block.
+- west_ready and east_valid are low from edge k, for as long as rst_n is low, and until the reset pipeline
+  has released the block. If m is the first edge at which rst_n is sampled high again, west_ready is high
+  again after edge m + 2 at the earliest, so the first beat can move at edge m + 3. east_valid stays low until
+  new results are ready.
+- Reset clears every valid bit, counter, bank pointer and busy bit, the east queue, the pending status packet,
+  the sticky error bits and the codebook, and sets the shape to C = 1 and B = 1. It leaves the activation
+  window, the memories and other data registers as they are.
+
+The minimum reset is rst_n low at one rising edge. A tile that was in progress is lost: some of its sum beats
+may have left before edge k, and no marker follows them. After reset the sender starts again at a tile
+boundary, with opcode 1 and opcode 2 if it needs a codebook and a shape other than the reset values.
+
+Throughput
+----------
+
+The ideal time of a block is 16 cycles of window load plus the largest of
+
+- each group's read cycles for the block (the sum of n/4 over its lists),
+- the entry beats of the next block, both groups together, since the west port takes one beat per cycle,
+- in the last block of a tile, C + ceil(C/120) east cycles.
+
+The ideal time of a stream of tiles is the entry beats of its first block plus the sum of the ideal times of
+its blocks. The block reaches at least 0.95 of that on a sustained workload of 3x3 convolution tiles (C = 64,
+B = 9, about 75% zero weights) with the groups' entry beats alternating and east_ready high. The count of the
+workload run starts at the edge at which its first west beat moves and ends at the edge at which its last east
+beat moves.
+
+Scan
+----
+
+In scan shift (scan_en high) every flip-flop is on one of eight chains from scan_in[i] to scan_out[i]. ASAP7's
+scan flip-flop has an inverting output, so a chain may invert. In functional mode scan_en must be low, and
+scan_out carries no meaning. The chains are inserted in the layout, so in the RTL scan_out is driven low.
