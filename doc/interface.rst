@@ -154,8 +154,8 @@ Status packets
 
 A status request is answered through the lowest-priority east slot, so a status packet can appear between
 any two other east beats, but it never changes the order of the others. One status packet can wait at a time.
-A second request waits at the west port until the first packet has been placed in the east queue. The packet
-shows the sticky error bits and the shape at the cycle in which it is formed. Every error caused by a tile is
+A second request waits at the west port until the first request has won its slot. The packet is formed seven
+cycles after its request wins the slot, and shows the sticky error bits and the shape of that cycle. Every error caused by a tile is
 recorded by the time that tile's done marker has left.
 
 Error bits
@@ -188,7 +188,11 @@ defined:
 - Entry beats of a group that arrive after the group's last list of the block is complete, and before the
   block's first activation beat, are dropped and error bit 3 is set.
 - Words past the 256th of a group's block are dropped and error bit 4 is set. Every list that does not fit
-  completely counts as missing.
+  completely counts as missing, so an overflow also sets error bit 3.
+- Only an entry beat that starts after the group's last list is complete is surplus. If the last list ends in
+  word 0 of a beat, word 1 of that beat is the ignored word. Every entry beat of a group that has no channels
+  (group 1 when C = 1) is surplus.
+- Entry beats that arrive between a block's first and 16th activation beats belong to the next block.
 - An entry with a nonzero code at position 64 or beyond sets error bit 5. Its product still uses the position
   modulo 64.
 
@@ -206,7 +210,8 @@ channels (group 1 when C = 1) reads nothing.
 In the last block of a tile, the quad that holds a channel's last four entries needs an east slot. A group
 asks for it two cycles after the read. If it does not get it, the group reads the same quad again three cycles
 after the first read, and asks again, until it gets the slot. When both groups ask in the same cycle, the group
-that did not receive the most recent slot wins. After reset group 0 wins the first tie. A slot is also refused
+that did not receive the most recent sum-beat slot wins (status and marker slots do not count). After reset
+group 0 wins the first tie. A slot is also refused
 while the east queue has no room for the beat, which happens only under east back-pressure.
 
 Latency
