@@ -26,7 +26,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random", "+test=backpressure", "+test=limits", "+test=errors", "+test=resets", "+test=mixed"]
   },
   "spec": "doc/interface.rst",
   "model": "model/dabih_spe_model.py",

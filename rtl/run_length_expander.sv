@@ -122,12 +122,10 @@ module run_length_expander #(
 
     assign centroid_table = {codebook, 8'd0};
 
-    always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            position[lane] = {1'b0, start_base} + {1'b0, issue_offset_q[lane]};
-            late_entry[lane] = (start_overflow | position[lane][6]) & (issue_code_q[lane] != 4'd0);
-            lane_centroid[lane] = centroid_table[8*issue_code_q[lane] +: 8];
-        end
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_position
+        assign position[lane] = {1'b0, start_base} + {1'b0, issue_offset_q[lane]};
+        assign late_entry[lane] = (start_overflow | position[lane][6]) & (issue_code_q[lane] != 4'd0);
+        assign lane_centroid[lane] = centroid_table[8*issue_code_q[lane] +: 8];
     end
 
     // Index register
