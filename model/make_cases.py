@@ -353,6 +353,19 @@ def backpressure():
         case.idle(case.rng.randint(0, 12))
     case.drain()
     case.status()
+
+    # Two status requests just ahead of a tile's last activation beat, with east_ready high so that
+    # the reads are timed. The beat waits behind the second request, and the read schedule counts
+    # from the edge at which it moves.
+    case.east(EAST_HIGH)
+    case.drain()
+    case.shape(6, 2)
+    case.tile(6, 2)
+    last_beat = case.items.pop()
+    case.status()
+    case.status()
+    case.items.append(last_beat)
+    case.drain()
     case.item(END)
     return case
 
@@ -521,6 +534,13 @@ def errors():
     case.block(words(7))
     case.block(words(7))
     case.east(EAST_HIGH)
+    check()
+
+    # Two missing lists in a row in one group
+    segment()
+    case.shape(8, 1)
+    g = words(8, lambda c: {c: 1 + c})
+    case.block([g[0], g[1][:2]])
     check()
     case.item(END)
     return case

@@ -1,0 +1,58 @@
+# Scan shift at 250 MHz, in ps and fF
+
+# Clock
+create_clock -name clk -period 4000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The kit gives the entry banks and partial-sum register files only a typical view, so
+# their own delays take 10% instead of 5%.
+set typical_macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_macros
+set_timing_derate -late -cell_delay 1.10 $typical_macros
+
+# Scan held on
+# Shift mode only moves the chains, so scan_en is held high and the flip-flops are timed
+# from their scan inputs. The same pin holds every clock gate open, and OpenSTA then passes
+# no clock edge through the gates, so our own reports in this mode show the registers behind
+# them as unconstrained. Sign-off times them.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port delays count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# West
+set west_inputs [get_ports {west_valid west_type[*] west_data[*]}]
+set_input_delay {*}$outside -max 1620 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max 1790 [get_ports west_ready]
+set_output_delay {*}$outside -min 0 [get_ports west_ready]
+
+# East
+set east_outputs [get_ports {east_valid east_type east_data[*]}]
+set_input_delay {*}$outside -max 1620 [get_ports east_ready]
+set_input_delay {*}$outside -min 0 [get_ports east_ready]
+set_output_delay {*}$outside -max 1790 $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs
+
+# Scan
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 1620 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 1790 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# Reset
+set_input_delay {*}$outside -max 1620 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]

@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by reading it against the requirements and working
+concrete cases through it. A second reading of the plan added four cases (S1 to S4). Each finding below has the
+case that fails, its severity, what was done, and the bench run or flow run that covers it. Bench runs are the
+plusargs entries of design.json (``+test=NAME``).
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - C = 4, B = 2, every list of the last block n = 4. Channels 0 and 1 finish together, one wins the east
+       slot, and the loser's next channel overwrites its accumulator, so a sum is lost. Back-pressure of a few
+       cycles does the same.
+     - serious
+     - East slots are granted at the issue stage. A refused group drops the quad and reads it again at R+3,
+       and a slot is granted only while the queue has room for every granted beat in flight.
+     - backpressure (n = 4 last blocks in both groups, east_ready bursts), mixed
+   * - R2
+     - B = 1, two tiles back to back. Block 0 of the second tile maps to the bank that the first tile is still
+       reading, so unread lists are overwritten or load and compute serialize.
+     - serious
+     - A bank pointer per group toggles at every block, carries across tiles and is cleared by reset, with a
+       busy bit per bank.
+     - limits (back-to-back B = 1 and B = 3 tiles), workload (B = 9)
+   * - R3
+     - C = 4, B = 1, lengths 12, 4 and 4, 4 leave as channels 1, 3, 0, 2, and swapping the first two lengths
+       gives 0, 2, 1, 3. The beats look alike.
+     - serious
+     - Ascending channel order within a group, and a done marker with the group of every sum beat.
+     - limits (the 12, 4 / 4, 4 case and its swap); every run assigns beats from the marker alone
+   * - R4
+     - C = 2, B = 2, a status request between block 0 and block 1. It waits for the tile, the tile waits for
+       block 1, and block 1 waits behind the request, so west_ready stays low for ever.
+     - serious
+     - Status is answered at once through the lowest-priority east slot. Codebook and shape beats are taken
+       only at a tile boundary, and dropped with a sticky error inside a tile.
+     - errors, backpressure, mixed (status requests in mid-tile, configuration inside a tile)
+   * - R5
+     - rst_n falls before edge k. With only a registered reset, west_ready stays high through edges k and
+       k+1 and two accepted beats are lost, although no port may accept a transfer in reset.
+     - serious
+     - west_ready, east_valid and the queue pop sample the raw rst_n. A beat at the first edge that sees
+       reset is dropped, and the ports stay closed until two edges after release. The minimum reset is one
+       cycle.
+     - resets (each reset alone, minimum length, random points, a beat in the first cycle after release),
+       mixed
+   * - R6
+     - Fillers and the one-quad minimum cost issue cycles beyond the nonzero count, an n = 4 last block needs
+       one east cycle a channel, and a block's first read must wait for its window. The throughput row did not
+       match what the design can do.
+     - serious
+     - The ideal of a block is 16 plus the largest of the read cycles over coded entries, the next block's
+       entry beats, and C + ceil(C/120) in a last block. The first read follows the 16th activation beat at
+       A + 2.
+     - workload: FIGURE ideal_cycles and cycles (0.973); the ratio against nonzero weights alone is printed
+       for information
+   * - R7
+     - Two entry banks side by side, both with pins east, put the western bank's pins against the eastern
+       bank, and the partial-sum macros in two columns do the same, with no room for hold buffers.
+     - serious
+     - Every macro keeps a 6 um channel on its pin side, and no pin side faces another macro.
+     - scripts/check_floorplan.py in CI, and the placement picture in the run record
+   * - R8
+     - Sign-off adds the specified macro power to the macro's own Liberty power, which already counts about
+       2.9 mW a clock pin, so the macros would count about 57 mW instead of 22 mW.
+     - serious
+     - A run-time copy of each macro view without power tables, so that IR analysis carries exactly 2.5 mW
+       and 3 mW, with feed points on M9 at an assumed bump pitch.
+     - the first full sign-off run (power and ir); not run yet
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - m1
+     - A registered east_ready halves the east rate.
+     - minor
+     - east_ready drives the output register's enable and the queue pop directly.
+     - workload (one beat a cycle, latency spread 0)
+   * - m2
+     - The logic budget of a stage was optimistic once scan flip-flops are counted.
+     - minor
+     - About 720 ps of logic a stage and 600 ps into a clock-gate enable.
+     - placement timing at SS (run records)
+   * - m3
+     - Load a codebook, pulse rst_n, run a tile without reloading: a codebook behind a closed clock gate is
+       not cleared.
+     - minor
+     - The reset is ORed into the gate enables of registers that it clears.
+     - resets (a tile after reset without a codebook gives zero sums)
+   * - m4
+     - With scan_en held in the flow's constraints, shift paths get no hold repair.
+     - minor
+     - The flow's constraints leave scan_en free, and only the sign-off modes hold it.
+     - sign-off shift mode at FF; not run yet
+   * - m5
+     - The latency could not be measured at the ports.
+     - minor
+     - The first read of a block follows its 16th activation beat at A + 2, one read a cycle.
+     - workload (FIGURE latency_cycles 9, spread 0; the run fails if it measures no channel)
+   * - m6
+     - east_type is unknown after reset.
+     - minor
+     - east_type is driven low whenever east_valid is low.
+     - every run checks it; the four-state simulation is not written yet
+   * - m7
+     - Coded entries whose runs pass position 63 wrap and add wrong products with no flag.
+     - minor
+     - Sticky error bit 5 for a nonzero code at position 64 or beyond.
+     - errors
+   * - m8
+     - Channel A leaves the running index at 9. Channel B's first lanes must gather positions 0 and 3, not 9
+       and 12.
+     - minor
+     - Lane index ((first ? 0 : base) + p_l - 1) mod 64.
+     - limits (a list ending at position 63 followed by one starting at 0), random
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - C = 256 needs one source bit a sum beat, 256 bits, but an east packet has 128, so a single marker
+       cannot assign the beats.
+     - serious
+     - The marker is ceil(C/120) packets, each with a 4-bit kind, a 4-bit part number and 120 source bits.
+       The last-block term of the ideal is C + ceil(C/120).
+     - limits (C = 256, three marker parts), backpressure (C = 130)
+   * - S2
+     - C = 2, B = 1, a length of 127 forced to 64 while the real list has four entries. A loader that waits
+       for the full list never ends the tile, and one that goes on takes the next tile's words.
+     - serious
+     - The first activation beat of a block ends both groups' lists. Missing lists count as zero, surplus
+       beats are dropped, and error bit 3 is set. The forced length is 4 x min(16, max(1, ceil(n/4))).
+     - errors
+   * - S3
+     - Reset in mid-tile leaves the shape undefined, so a tile after reset, or a beat in the first cycle
+       after release, has no defined outcome.
+     - minor
+     - Reset sets C = 1 and B = 1, and the reference model does the same.
+     - resets (a C = 1, B = 1 tile after reset without a shape beat)
+   * - S4
+     - With LANES = 6 a quad-per-read fetch cannot feed six lanes, and LANES = 3 needs two issues a quad, so
+       the parameter cannot be changed from 4 without a new fetch.
+     - minor
+     - LANES is fixed at 4, and the RTL rejects other values. The cell count is reported for LANES = 4 only.
+     - synthesis (run records)
+
+Not changed
+-----------
+
+The sign-off limit ``cells = 100000`` is twice the planned 50,000 cells. It stays, because it is a ceiling on
+the synthesized netlist, and synthesis settings alone move the count by half. The README reports the count
+beside the planned size.
