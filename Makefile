@@ -25,7 +25,7 @@ OPENROAD_VERSION = $(shell openroad -version)
 SETTINGS = "threads $(THREADS)" "flow $(FLOW_HOME)" "yosys $(YOSYS_VERSION)" "openroad $(OPENROAD_VERSION)"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan slices gpl place clean FORCE
+.PHONY: all synth floorplan pdn scan slices gpl stitch place ci clean FORCE
 
 all: place
 
@@ -39,7 +39,8 @@ pdn_inputs = $(HASHES)/floorplan flow/pdn.tcl flow/common.tcl $(SDC_FILE)
 scan_inputs = $(HASHES)/pdn flow/scan_swap.tcl flow/common.tcl $(SDC_FILE)
 slices_inputs = $(HASHES)/scan flow/slices.py flow/slice_map.tsv
 gpl_inputs = $(HASHES)/slices flow/global_place.tcl flow/common.tcl $(SDC_FILE)
-place_inputs = $(HASHES)/gpl flow/repair_place.tcl flow/common.tcl $(SDC_FILE)
+stitch_inputs = $(HASHES)/gpl flow/scan_stitch.tcl flow/common.tcl $(SDC_FILE)
+place_inputs = $(HASHES)/stitch flow/repair_place.tcl flow/common.tcl $(SDC_FILE)
 
 # Input records
 # They are checked on every run but rewritten only when their content changes, so a
@@ -52,7 +53,8 @@ $(HASHES)/pdn: $(HASHES)/floorplan
 $(HASHES)/scan: $(HASHES)/pdn
 $(HASHES)/slices: $(HASHES)/scan
 $(HASHES)/gpl: $(HASHES)/slices
-$(HASHES)/place: $(HASHES)/gpl
+$(HASHES)/stitch: $(HASHES)/gpl
+$(HASHES)/place: $(HASHES)/stitch
 
 FORCE:
 
@@ -107,11 +109,30 @@ gpl: $(BUILD)/3_gpl.odb
 $(BUILD)/3_gpl.odb: $(HASHES)/gpl | $(BUILD)/3_slices.odb
 	$(call run,gpl,IN_DB=$(BUILD)/3_slices.odb OUT_DB=$@ $(OPENROAD) flow/global_place.tcl)
 
+# Scan chains stitched by location
+stitch: $(BUILD)/3_stitch.odb
+
+$(BUILD)/3_stitch.odb: $(HASHES)/stitch | $(BUILD)/3_gpl.odb
+	$(call run,stitch,IN_DB=$(BUILD)/3_gpl.odb OUT_DB=$@ $(OPENROAD) flow/scan_stitch.tcl)
+
 # Repair and detailed placement
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/3_place.odb: $(HASHES)/place | $(BUILD)/3_gpl.odb
-	$(call run,place,IN_DB=$(BUILD)/3_gpl.odb OUT_DB=$@ $(OPENROAD) flow/repair_place.tcl)
+$(BUILD)/3_place.odb: $(HASHES)/place | $(BUILD)/3_stitch.odb
+	$(call run,place,IN_DB=$(BUILD)/3_stitch.odb OUT_DB=$@ $(OPENROAD) flow/repair_place.tcl)
+
+-include flow/backend.mk
+
+# Continuous integration: the model's tests, the four-state reset simulation, the function
+# checks with coverage and mutants, the flow through placement repair, early sign-off of the
+# placed database, and the floorplan and scan check
+ci:
+	python3 -m pytest -q tests
+	tests/fourstate/run.sh
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+	$(MAKE) place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff_early
+	openroad -python -exit scripts/check_floorplan.py $(BUILD)/3_place.odb $(BUILD)/2_floorplan.odb
 
 clean:
 	rm -rf $(BUILD)
