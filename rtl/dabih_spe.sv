@@ -53,6 +53,7 @@ module dabih_spe #(
     logic [1:0]   position_error;
     logic [119:0] codebook;
     logic [7:0]   channels_minus_one;
+    logic [1:0][7:0] list_total;
     logic [7:0]   blocks_minus_one;
     logic [5:0]   error_bits;
 
@@ -84,14 +85,10 @@ module dabih_spe #(
         .codebook            (codebook),
         .channels_minus_one  (channels_minus_one),
         .blocks_minus_one    (blocks_minus_one),
+        .list_total          (list_total),
         .error_bits          (error_bits)
     );
 
-    // Lists per group, ceil(C/2) even channels and floor(C/2) odd ones
-    logic [1:0][7:0] list_total;
-
-    assign list_total[0] = {1'b0, channels_minus_one[7:1]} + 8'd1;
-    assign list_total[1] = {1'b0, channels_minus_one[7:1]} + {7'd0, channels_minus_one[0]};
 
     // Block sequencing
     logic [1:0] load_bank;

@@ -36,6 +36,7 @@ module west_port (
     output logic [119:0] codebook,
     output logic [7:0]   channels_minus_one,
     output logic [7:0]   blocks_minus_one,
+    output logic [1:0][7:0] list_total,
     output logic [5:0]   error_bits
 );
 
@@ -207,13 +208,19 @@ module west_port (
         end
     end
 
+    // The list counts of the two groups are registered with the shape, because the fetch's
+    // next-address logic compares against them in the same cycle as the bank address setup.
     always_ff @(posedge shape_clock) begin
         if (!reset_n) begin
             channels_minus_one <= 8'd0;
             blocks_minus_one <= 8'd0;
+            list_total[0] <= 8'd1;
+            list_total[1] <= 8'd0;
         end else begin
             channels_minus_one <= head_data[15:8];
             blocks_minus_one <= head_data[23:16];
+            list_total[0] <= {1'b0, head_data[15:9]} + 8'd1;
+            list_total[1] <= {1'b0, head_data[15:9]} + {7'd0, head_data[8]};
         end
     end
 
