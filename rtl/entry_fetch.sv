@@ -123,7 +123,10 @@ module entry_fetch (
     end
 
     // Bank port
-    assign read_enable = issue_hold ? ~held_missing_q : (next_valid & ~next_missing);
+    // The bank is enabled in every cycle in which the fetch may read, not only for the reads that
+    // resolve as valid, because that resolution is the longest path into the macro's ce_in. The
+    // word register takes only the valid reads, so the extra reads are never used.
+    assign read_enable = issue_hold | block_start | read_valid_q;
     assign read_bank = bank;
     assign read_address = issue_hold ? held_address_q : next_address;
 
