@@ -1,0 +1,204 @@
+Dabih-SPE plan
+==============
+
+Dabih-SPE is the sparse-weight decoder and INT8 multiply-accumulate engine of an edge vision NPU. It reads
+run-length coded weights and INT8 activations from its west port and returns 32-bit partial sums on its east
+port, four output pixels per beat. Two groups of four lanes each work through one output channel at a time,
+so the peak is 32 multiply-accumulates a cycle. The block is closed flat on ASAP7 at 941 ps (1.0625 GHz), with
+the activation window and the lane registers placed by script in 32 bit slices.
+
+What the ports show (formats, stream order, errors, reset and timing) is specified in the interface document.
+This document explains how the block does it, and derives the main sizes and margins.
+
+Data flow
+---------
+
+Each nonzero weight is an 8-bit entry: a 4-bit run of skipped zeros and a 4-bit code into the layer's
+16-entry INT8 codebook. This is the run/size split that baseline JPEG uses for its AC coefficients, where a
+run of 16 zeros is sent as a separate symbol (ZRL), as in "A Study of Hardware/Software Partitioning with a
+Soft-Macro CPU on an FPGA", section 4.1.6, Huffman coding. We use code 0 with run 15 in the same way.
+
+The west port registers every beat and dispatches it:
+
+- entry beats go to their group's entry loader, which writes the words into the loading bank of two
+  single-port 256 x 64 macros (one word a cycle) and parses the list lengths,
+- activation beats go to the window, 64 positions by 32 bits (four pixels of eight bits), four positions a beat,
+- configuration beats set the codebook and the tile shape, or ask for a status packet.
+
+Once the 16th activation beat of a block has moved, both groups start to read their compute bank. Each cycle
+a group reads one quad (four entries), turns the runs into four window positions, gathers the four
+activations of each position for all four pixels, multiplies them by the four centroids, and adds the sixteen
+products into four per-pixel channel sums. At the end of a channel's list, the channel sums are added to the
+partial sums read from the group's two 128 x 64 register files. In the last block of a tile the new sums go
+east instead of back into the register files.
+
+Units
+-----
+
+======================  ===========================================================================
+Unit                    Function
+======================  ===========================================================================
+west_port               input registers and skid buffer, dispatch, configuration registers, tile
+                        boundary, sticky errors, status requests
+entry_loader            one per group: writes entry words, parses and forces lengths, counts complete lists
+entry_ram               four fakeram_256x64, two banks per group, with the loader and fetch multiplexed
+                        onto each single port
+entry_fetch             one per group: one read a cycle, word register, first, last and block-end marks,
+                        missing lists, replay after an east-slot refusal
+run_length_expander     one per group: prefix sums of run + 1, running index, lane indices, centroids
+window_regfile          the 64 x 32-bit window in 16 clock-gated row groups, with eight gathers
+gather                  one per lane: 64-to-1 select of 32 bits and the lane's activation register
+mac_lane                one per lane: four signed 8 x 8 multipliers
+group_accumulator       one per group: lane sums, channel accumulator, partial-sum read, update and write
+psum_ram                four fakeregfile_128x64, two per group (pixels 0 and 1, pixels 2 and 3)
+tile_sequencer          block and tile counts, bank pointers and busy bits, window hand-over, block start
+east_port               east slot arbiter, eight-beat output queue, output register, done marker, status
+clock_gate              wrapper of ICGx1_ASAP7_75t_R
+======================  ===========================================================================
+
+The sizing parameter LANES is fixed at 4. A quad carries exactly four entries and each issue is served by one
+read of one word, so another lane count would need a fetch that realigns entries across words, with its own
+replay and latency rule. The RTL rejects other values at elaboration.
+
+Pipeline
+--------
+
+Cycles count from the edge R at which an entry bank samples the address of the word that holds a quad.
+
+=====  ===========  =====================================================================
+Edge   Stage        Registers
+=====  ===========  =====================================================================
+R      read         bank address
+R+1    word         fetched word, list marks
+R+2    issue        four codes, prefix offsets, first and last marks (east slot asked here)
+R+3    index        lane indices (four copies a lane, one per pixel band), centroids
+R+4    gather       lane activations, 32 bits a lane (slice registers)
+R+5    multiply     products, 16 bits each
+R+6    lane sum     four 18-bit pixel sums per group
+R+7    accumulate   channel accumulators, 32 bits; partial-sum read sampled by the macro
+R+8    update       new partial sum, written back or offered east
+R+9    east         east output register
+=====  ===========  =====================================================================
+
+The running index is the timing loop that sets the issue rate. The prefix offsets
+p_l = sum over i <= l of (run_i + 1) are formed before the issue register, so the loop holds only the channel
+start select and a 6-bit add: base' = (first ? 0 : base) + p_3. Lane l gathers position
+((first ? 0 : base) + p_l - 1) mod 64. Padding can run past position 63 and wrap, which is harmless because its
+centroid is zero. A flag per channel remembers whether the position has passed 63, so that a coded entry
+there raises the position error.
+
+The latency from the read of a channel's last quad to its east beat is nine cycles against a limit of twelve.
+The three spare cycles are kept for splitting the gather or the multiplier if placement asks for it.
+
+East slots
+~~~~~~~~~~
+
+A last block's channel needs an east slot. The slot is granted at the issue stage, where the last quad of a
+channel is first known, at most one grant a cycle over both groups, and only while the output queue has room
+for every granted beat in flight. A group that is refused drops the quad and the one behind it and reads the
+quad again at R+3, so a beat never waits inside the pipeline and the latency stays at nine cycles from the read
+that won the slot. The groups alternate on a tie. Within a group the beats leave in ascending channel order,
+and the done marker records the group of every beat, so the receiver can assign each beat to its channel.
+
+The marker needs one bit a sum beat, so a tile of C channels has ceil(C/120) marker packets, with eight bits
+of kind and part number in each. A tile's first grant waits until the previous tile's marker parts are
+queued, so that markers and sums never mix.
+
+Memories
+--------
+
+=====================  ======================  ==========================================================
+Instances              Macro                   Contents
+=====================  ======================  ==========================================================
+u_bank_g{g}_b{k}       fakeram_256x64          entry words of group g for blocks that use bank k
+u_psum_g{g}_h{h}       fakeregfile_128x64      partial sums of pixels 2h and 2h+1, channel address 0 to 127
+=====================  ======================  ==========================================================
+
+Each group has a bank pointer that toggles at every block, carries across tiles and is cleared by reset, so
+consecutive blocks always use opposite banks, also across a tile boundary with an odd B. While a block computes
+from one bank, the next block's entries are loaded into the other.
+
+A channel's partial sum is written in block b (at R+9 of its last quad) and read again in block b+1 (at R+7),
+and the two are always at least the 16 cycles of a window load apart, so the read and write ports of a
+register file never meet on one address.
+
+The kit ships no simulation model with the register file's pins, so the project has its own
+(macros/fakeregfile_128x64.v). The kit's model of the single-port RAM ORs a write into the old word, so the
+project has its own model of that macro too.
+
+Clocks, reset and test
+----------------------
+
+There is one clock, clk, at 941 ps in functional mode and 4.0 ns in scan shift. Clock gates (ICGx1_ASAP7_75t_R)
+sit on the window's 16 row groups, on each group's pipeline stages, on the lane registers, on the east queue and
+on the configuration registers. Their test enable is scan_en, so every register is clocked in shift.
+
+rst_n is synchronous. It is registered twice before it fans out, and the port registers (west_ready,
+east_valid, the queue pop) also sample it raw, so that no handshake completes after the first edge that sees
+it. The reset is ORed into the enable of every clock gate in front of a register that it clears, because a
+synchronous reset does not reach a register whose clock is stopped. The interface document gives the exact
+cycles. The minimum reset is one cycle, because every register that reset clears is cleared at one edge of the
+second reset stage.
+
+Every flip-flop becomes an ASAP7 scan flip-flop (SDFH, whose output inverts) in the layout, and eight chains
+are stitched by location from west to east. The flow's own constraints leave scan_en free so that shift paths
+get hold repair, and only the sign-off modes hold it by case analysis.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle with its long side from west to east, sized for 47% starting utilization
+(standard cells and macros over the core). Data flows from west to east:
+
+=============================  ================================================================
+Zone, west to east             Contents
+=============================  ================================================================
+west edge, centre              west pins, input registers, dispatch, configuration
+north-west and south-west      entry banks of group 0 (north) and group 1 (south)
+east of the banks              each group's fetch and run-length expander
+centre                         the 32 slices as horizontal strips, pixel 0 band at the north
+east of the slices             multiplier columns, one per lane, across the four pixel bands
+further east                   lane sums and accumulators per group and pixel band
+east edge                      partial-sum macros, east queue, output registers, east pins
+=============================  ================================================================
+
+Synthesis gives 7,266 um2 of standard cells (run 05 in runs/), and the eight macros take 3,932 um2, so 47%
+utilization needs a core of 23,830 um2: 195.3 x 122.0 um inside a die of 202.2 x 126.4 um. The plan's first
+estimate of 5,500 um2 of cells was low, mostly because of the 2,048-flip-flop window and its eight gathers.
+
+Every macro keeps a channel of at least 6 um on its pin side for pin access and hold buffers, and no pin side
+faces another macro. Both macro kinds have all their pins on one long edge, so each pair stands back to back:
+the western entry bank of a group faces west (R0) and the eastern one faces east (MY), and the two partial-sum
+columns do the same. The keep-outs are 6.48 um, a whole number of placement sites. Signals route on M1 to M7. Power uses M1 rails, M5 and M6 straps (M5 also crosses the
+macros' M4 supply stripes) and M8 and M9 as the top grid.
+
+Each slice holds the 64 window flip-flops of one bit of one pixel and the eight lane activation registers of
+that bit, at the slice's east end next to the multipliers that read them. The slice script places these 2,304
+registers after the scan swap, and the rest of the logic is placed around them.
+
+Budgets
+-------
+
+=============================================================  ==============================
+Item                                                           Figure
+=============================================================  ==============================
+Period, SS 0.63 V 100 C                                        941 ps
+Setup and hold uncertainty                                     28 ps, 8 ps
+OCV                                                            5% early and late, 10% on the
+                                                               typical-only macros
+Logic a stage (scan flip-flop clock-to-output and setup,       about 720 ps, 600 ps into a
+uncertainty, OCV)                                              clock-gate enable
+Entry bank clock-to-output with derate                         240 ps
+SLVT share                                                     at most 32% of cells
+Static IR drop                                                 at most 3% on each rail
+Latency, read of last quad to east beat                        9 cycles, 12 at most
+Throughput on the workload                                     at least 0.95 of the ideal
+=============================================================  ==============================
+
+The ideal time of a block is 16 cycles of window load plus the largest of the two groups' read cycles, the
+next block's entry beats and, in a last block, C + ceil(C/120) east cycles. On the workload (C = 64, 32 lists a
+group, about 16 nonzero weights a list, coded in about 20 entries) a group reads about 160 quads a block, the
+next block's entries take about 96 west beats, and the block's ideal is about 176 cycles. The window hand-over
+(the last gather of a block, then 16 beats, then the first read at A + 2) adds a few cycles a block on top of the
+ideal, which leaves the 0.95 goal with a margin of a few percent. The workload run of the testbench measures
+4,512 cycles against an ideal of 4,390, a ratio of 0.973.

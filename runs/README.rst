@@ -1,0 +1,22 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is setup at the SS corner (0.63 V, 100 C) with the flow
+constraints, 5% derates, 28 ps uncertainty and placement parasitics; there is no clock tree yet, so hold is
+not judged. Cell counts include buffers, taps and end caps are left out. Each run was made with THREADS=4.
+
+=====  ==========  ========  ===================  =========  ==========  ====  ========  ===  ================
+Run    Date        Commit    Stage reached        WNS (ps)   TNS (ps)    Hold  Overflow  DRC  Cells, cell area
+=====  ==========  ========  ===================  =========  ==========  ====  ========  ===  ================
+01     2026-12-22  6779146   synthesis            +51.7      0           n/a   n/a       n/a  56,691, 7,294 um2
+02     2026-12-22  none      placement repair     -8.3       -16.5       n/a   n/a       n/a  57,404
+03     2026-12-22  6e32b6f   placement repair     -7.1       -25.6       n/a   n/a       n/a  57,548
+04     2026-12-22  81c6815   placement repair     -38.5      -106.1      n/a   n/a       n/a  57,443
+05     2026-12-22  f74c763   placement repair     -6.6       -24.7       n/a   n/a       n/a  57,184, 7,266 um2
+=====  ==========  ========  ===================  =========  ==========  ====  ========  ===  ================
+
+No global route has been run on a committed placement yet, so overflow and DRC are not known.
+Run 02 used flow scripts that were never committed.
+
+Records: ``01_synthesis.rst``, ``02_timing_driven_placement.rst``, ``03_first_placement.rst``,
+``04_05_entry_bank_enable.rst``.
