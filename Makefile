@@ -58,12 +58,16 @@ $(HASHES)/place: $(HASHES)/stitch
 
 FORCE:
 
+# A constraint that matches nothing is only a warning in OpenSTA, so a stage whose log has
+# one fails
+UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|no valid objects)
+
 # $(call run,STAGE,COMMAND) runs a stage with its log in logs/STAGE.log and prints its time
 define run
 	@mkdir -p $(LOGS) $(REPORTS_DIR) $(dir $@)
 	@echo "$(1): running, log in $(LOGS)/$(1).log"
 	@start=$$(date +%s); \
-	if ( $(2) ) > $(LOGS)/$(1).log 2>&1; then \
+	if ( $(2) ) > $(LOGS)/$(1).log 2>&1 && ! grep -E '$(UNMATCHED)' $(LOGS)/$(1).log; then \
 		echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(1).log; \
 	else \
 		tail -n 30 $(LOGS)/$(1).log; \

@@ -118,4 +118,19 @@ save_image -width 1600 -display_option {Layers/* false} \
     -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
     $reports/place.png
 
+# Supply pins
+# Every power and ground pin, repair buffers and the scan_en tree included, must be on its net.
+global_connect
+set loose {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $loose] > 0} {
+    error "[llength $loose] supply pins on no net, for example [lrange $loose 0 4]"
+}
+
 write_db $::env(OUT_DB)

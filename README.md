@@ -45,7 +45,7 @@ What is open is listed in `signoff/pending` with its reason. Known weaknesses:
   through gates whose RTL select hides them. This looks like gate-level X pessimism but has not been proved.
 - Icarus Verilog 12 (in /usr/bin) cannot run the kit's clock-gate model; the bench needs version 13, first on PATH.
 - The fetch's read resolution (about 25 cells) still limits the entry bank address path; it is not among the
-  worst paths after run 05 but has little margin for the clock tree.
+  worst paths after run 05, but its slack into the bank address is only +2.9 ps.
 
 ## Using the repository
 
@@ -54,7 +54,9 @@ Icarus Verilog 13, KLayout and Python 3 with pytest. The ASAP7 platform is read 
 
 The test command is `make ci`. It runs the reference model's tests, the four-state reset simulation, `signoff run
 --only lock,design,bench,coverage,mutants`, the flow from synthesis through placement repair, `signoff run --early`
-on the placed database, and `scripts/check_floorplan.py`. It takes about 15 minutes. `.ci/run` installs what it
+on the placed database, and `scripts/check_floorplan.py`. It took 13.6 minutes from an empty build folder.
+The flow stops on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or a supply
+pin on no net (`runs/06_flow_checks.rst`). `.ci/run` installs what it
 needs and calls it.
 
 | Command | Result |
