@@ -13,11 +13,11 @@ Run    Date        Commit    Stage reached        WNS (ps)   TNS (ps)    Hold  O
 03     2026-12-22  6e32b6f   placement repair     -7.1       -25.6       n/a   n/a       n/a  57,548
 04     2026-12-22  81c6815   placement repair     -38.5      -106.1      n/a   n/a       n/a  57,443
 05     2026-12-22  f74c763   placement repair     -6.6       -24.7       n/a   n/a       n/a  57,184, 7,266 um2
-06     2026-12-22  this      placement repair     -6.6       -24.7       n/a   n/a       n/a  57,184, 7,266 um2
+06     2026-12-22  1dc2cef   placement repair     -6.6       -24.7       n/a   n/a       n/a  57,184, 7,266 um2
 =====  ==========  ========  ===================  =========  ==========  ====  ========  ===  ================
 
 No global route has been run on a committed placement yet, so overflow and DRC are not known.
 Run 02 used flow scripts that were never committed.
 
 Records: ``01_synthesis.rst``, ``02_timing_driven_placement.rst``, ``03_first_placement.rst``,
-``04_05_entry_bank_enable.rst``, ``06_flow_checks.rst``. Run 06 is the commit that adds its record.
+``04_05_entry_bank_enable.rst``, ``06_flow_checks.rst``.
