@@ -125,7 +125,7 @@ place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(HASHES)/place | $(BUILD)/3_stitch.odb
 	$(call run,place,IN_DB=$(BUILD)/3_stitch.odb OUT_DB=$@ $(OPENROAD) flow/repair_place.tcl)
 
--include flow/backend.mk
+include flow/backend.mk
 
 # Continuous integration: the model's tests, the four-state reset simulation, the function
 # checks with coverage and mutants, the flow through placement repair, early sign-off of the

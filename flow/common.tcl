@@ -5,22 +5,37 @@ set_thread_count $::env(THREADS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
-# Liberty at SS
+# Liberty at SS, or at the corners in CORNERS
 # The standard cells are read first, so that commands and SDC take their ps and fF.
 # The SIMPLE libraries put timing groups on output pins, which OpenSTA reports on every
-# read, so we silence that one warning.
+# read, so we silence that one warning. A stage that repairs hold sets CORNERS to "SS FF",
+# and each corner is then a scene of its own. The kit's RVT SIMPLE library at FF is a
+# later release whose XOR arcs are split by sense, which OpenSTA reports for every such
+# cell, and the macros' single view is read once for each scene.
 suppress_message STA 1212
-foreach flavour {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+suppress_message STA 1111
+suppress_message STA 1140
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
+set scene_option {}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
+foreach corner $corners {
+    if {[llength $corners] > 1} {
+        set scene_option [list -corner $corner]
+    }
+    foreach flavour {LVT RVT SLVT} {
+        read_liberty {*}$scene_option $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$scene_option $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+        read_liberty {*}$scene_option $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$scene_option $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$scene_option $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    }
 
-# Entry banks and partial-sum register files (typical view only)
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+    # Entry banks and partial-sum register files (typical view only)
+    read_liberty {*}$scene_option $lib_dir/fakeram_256x64.lib
+    read_liberty {*}$scene_option $lib_dir/fakeregfile_128x64.lib
+}
 
 # Design
 # A stage that starts from a checkpoint gets it here with the flow SDC, the wire model and

@@ -1,0 +1,68 @@
+# Clock tree, routing, final database, GDS and hand-off views, included by the Makefile
+
+VIEWS := $(BUILD)/views
+PYTHON_EXE ?= python3
+VIEW_CORNERS := SS TT FF
+
+.PHONY: cts grt route final gds views
+
+# Stage inputs
+cts_inputs = $(HASHES)/place flow/cts.tcl flow/common.tcl $(SDC_FILE)
+grt_inputs = $(HASHES)/cts flow/global_route.tcl flow/common.tcl $(SDC_FILE)
+route_inputs = $(HASHES)/grt flow/detail_route.tcl flow/common.tcl
+final_inputs = $(HASHES)/route flow/finish.tcl flow/common.tcl
+gds_inputs = $(HASHES)/final flow/stream_gds.py
+views_inputs = $(HASHES)/final flow/views.tcl flow/common.tcl constraints/$(DESIGN).func.sdc
+
+$(HASHES)/cts: $(HASHES)/place
+$(HASHES)/grt: $(HASHES)/cts
+$(HASHES)/route: $(HASHES)/grt
+$(HASHES)/final: $(HASHES)/route
+$(HASHES)/gds: $(HASHES)/final
+$(HASHES)/views: $(HASHES)/final
+
+# Clock tree and repair
+# Hold is repaired at SS and FF together, so these stages load both corners.
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb: $(HASHES)/cts | $(BUILD)/3_place.odb
+	$(call run,cts,CORNERS="SS FF" IN_DB=$(BUILD)/3_place.odb OUT_DB=$@ $(OPENROAD) flow/cts.tcl)
+	@cat $(REPORTS_DIR)/cts_summary.txt
+
+# Global routing and repair
+grt: $(BUILD)/5_grt.odb
+
+$(BUILD)/5_grt.odb: $(HASHES)/grt | $(BUILD)/4_cts.odb
+	$(call run,grt,CORNERS="SS FF" IN_DB=$(BUILD)/4_cts.odb OUT_DB=$@ $(OPENROAD) flow/global_route.tcl)
+	@cat $(REPORTS_DIR)/grt_summary.txt
+
+# Detailed routing
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/5_route.odb: $(HASHES)/route | $(BUILD)/5_grt.odb
+	$(call run,route,IN_DB=$(BUILD)/5_grt.odb OUT_DB=$@ $(OPENROAD) flow/detail_route.tcl)
+
+# Fill and the final database, with its DEF
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(HASHES)/final | $(BUILD)/5_route.odb
+	$(call run,final,IN_DB=$(BUILD)/5_route.odb OUT_DB=$(BUILD)/6_final.odb $(OPENROAD) flow/finish.tcl)
+
+# GDS
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(HASHES)/gds | $(BUILD)/6_final.def
+	$(call run,gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/6_final.def $@)
+
+# Hand-off views
+# The layout session writes the abstract, netlist, parasitics and SDC, and each timing
+# corner then gets a session of its own that reads those parasitics.
+views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+
+view_settings = VIEWS_DIR=$(VIEWS) SDC_FILE=constraints/$(DESIGN).func.sdc IN_DB=$(BUILD)/6_final.odb
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc &: $(HASHES)/views | $(BUILD)/6_final.odb
+	$(call run,views_layout,CORNERS=TT VIEW_STEP=layout $(view_settings) $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
+	$(call run,views_$*,CORNERS=$* VIEW_STEP=timing $(view_settings) $(OPENROAD) flow/views.tcl)

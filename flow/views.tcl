@@ -1,0 +1,66 @@
+# Hand-off views of the final block
+# VIEW_STEP=layout writes the abstract, netlist, parasitics and constraints, and
+# VIEW_STEP=timing writes the Liberty view of the one corner in CORNERS. A session with
+# several corners loaded gives the fast view the slow clock-to-output, so each corner
+# gets a session of its own.
+set views $::env(VIEWS_DIR)
+set spef $views/dabih_spe.spef
+file mkdir $views
+
+# Constraints without port drivers
+# write_timing_model counts the clock port's driving cell into every arc, about 25 ps,
+# so the Liberty views are written from a copy of the SDC without set_driving_cell.
+if {$::env(VIEW_STEP) eq "timing"} {
+    set original [open $::env(SDC_FILE)]
+    set copy [open $views/dabih_spe.views.sdc w]
+    while {[gets $original line] >= 0} {
+        if {![string match set_driving_cell* $line]} {
+            puts $copy $line
+        }
+    }
+    close $original
+    close $copy
+    set ::env(SDC_FILE) $views/dabih_spe.views.sdc
+}
+
+source flow/common.tcl
+
+if {$::env(VIEW_STEP) eq "layout"} {
+    # Abstract
+    write_abstract_lef -bloat_occupied_layers $views/dabih_spe.lef
+
+    # Netlist without fill and taps
+    set physical {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $views/dabih_spe.v
+
+    # Parasitics
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+
+    # Constraints with the built tree
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    write_sdc -no_timestamp $views/dabih_spe.sdc
+} else {
+    set corner $::env(CORNERS)
+    if {[llength $corner] != 1} {
+        error "a timing view takes exactly one corner, not '$corner'"
+    }
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+
+    # write_timing_model keeps any source latency in the model
+    set_clock_latency -source 0 [all_clocks]
+    write_timing_model -library_name dabih_spe_$corner -cell_name dabih_spe \
+        $views/dabih_spe_$corner.lib
+}
