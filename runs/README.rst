@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run that decided something, newest last. Timing is setup at the SS corner (0.63 V, 100 C) with the flow
-constraints, 5% derates, 28 ps uncertainty and placement parasitics; there is no clock tree yet, so hold is
-not judged. Cell counts include buffers, taps and end caps are left out. Each run was made with THREADS=4.
+constraints, 5% derates, 28 ps uncertainty and placement parasitics. Hold is judged from the clock tree on, as
+the worst of SS and FF. Cell counts include buffers, and taps and end caps are left out. Each run was made with
+THREADS=4.
 
 =====  ==========  ========  ===================  =========  ==========  ====  ========  ===  ================
 Run    Date        Commit    Stage reached        WNS (ps)   TNS (ps)    Hold  Overflow  DRC  Cells, cell area
@@ -14,10 +15,11 @@ Run    Date        Commit    Stage reached        WNS (ps)   TNS (ps)    Hold  O
 04     2026-12-22  81c6815   placement repair     -38.5      -106.1      n/a   n/a       n/a  57,443
 05     2026-12-22  f74c763   placement repair     -6.6       -24.7       n/a   n/a       n/a  57,184, 7,266 um2
 06     2026-12-22  1dc2cef   placement repair     -6.6       -24.7       n/a   n/a       n/a  57,184, 7,266 um2
+07     2026-12-23  bc8cb5a   clock tree           -0.9       -0.9        +10.0 n/a       n/a  2,603 hold buffers
 =====  ==========  ========  ===================  =========  ==========  ====  ========  ===  ================
 
 No global route has been run on a committed placement yet, so overflow and DRC are not known.
 Run 02 used flow scripts that were never committed.
 
 Records: ``01_synthesis.rst``, ``02_timing_driven_placement.rst``, ``03_first_placement.rst``,
-``04_05_entry_bank_enable.rst``, ``06_flow_checks.rst``.
+``04_05_entry_bank_enable.rst``, ``06_flow_checks.rst``, ``07_clock_tree.rst``.

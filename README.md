@@ -9,19 +9,23 @@ activation window and lane registers placed in 32 bit slices. The block is imple
 
 ![Placed layout, run 05](runs/images/place_05.png)
 
-**Status: not signed off.** The full-size RTL passes its testbench with coverage and mutants, and the flow places
-it at 941 ps with WNS -6.6 ps at SS. Clock tree, routing, GDS and the full sign-off run are not done yet.
+**Status: not signed off.** The full-size RTL passes its testbench with coverage and mutants. The flow places it
+at 941 ps with WNS -6.6 ps at SS, and after the clock tree and hold repair setup is -0.9 ps at SS and hold +10.0 ps
+at FF (run 07). Routing, GDS and the full sign-off run are not done yet.
 
 ## Targets and results
 
-Figures are from commit f74c763. Bench figures come from the sign-off bench check; layout figures from run 05
-(`runs/04_05_entry_bank_enable.rst`).
+Figures are from commit f74c763 unless a row names another. Bench figures come from the sign-off bench check,
+layout figures from run 05 (`runs/04_05_entry_bank_enable.rst`) and run 07 (`runs/07_clock_tree.rst`). The RTL
+has not changed since f74c763.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Clock at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | WNS -6.6 ps, TNS -24.7 ps after placement repair, no clock tree | run 05 | open until routed |
 | Placed WNS before the clock tree | -47 ps or better | -6.6 ps | run 05 | met |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | not measured (no clock tree) | | open |
+| Clock tree | built, with the clock gates | 62 gates kept, 1,595 tree cells, insertion 261 to 367 ps at SS | run 07 (bc8cb5a) | built, not signed off |
+| Setup after the clock tree, placement parasitics | 0 ps | -0.9 ps at SS | run 07 (bc8cb5a) | open until routed |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +21.9 ps at SS, +10.0 ps at FF, 2,603 hold buffers, placement parasitics | run 07 (bc8cb5a) | open until routed |
 | Throughput on the workload | at least 0.95 of ideal | 4390 / 4512 = 0.973 | bench, test=workload | met |
 | Latency, last quad read to east beat | at most 12 cycles | 9 | bench, test=workload | met |
 | Latency spread over channels | 0 | 0 (49 uncontended channels) | bench, test=workload | met |
@@ -63,6 +67,8 @@ needs and calls it.
 |---|---|
 | `make synth` | `build/dabih_spe/synth/dabih_spe.v`, cell and timing reports |
 | `make place` | floorplan, power grid, scan swap, slices, global placement, scan stitch, repair (`3_place.odb`) |
+| `make cts`, `make grt` | clock tree with setup and hold repair, global routing with repair |
+| `make route final gds views` | detailed routing, fill, GDS and hand-off views (written, not yet run through) |
 | `make ci` | the checks above |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
