@@ -129,14 +129,16 @@ include flow/backend.mk
 
 # Continuous integration: the model's tests, the four-state reset simulation, the function
 # checks with coverage and mutants, the flow through placement repair, early sign-off of the
-# placed database, and the floorplan and scan check
+# placed database, the floorplan and scan check, and the layout check on damaged copies of
+# the placed database
 ci:
-	python3 -m pytest -q tests
+	python3 -m pytest -q tests --ignore=tests/layout
 	tests/fourstate/run.sh
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff_early
 	openroad -python -exit scripts/check_floorplan.py $(BUILD)/3_place.odb $(BUILD)/2_floorplan.odb
+	LAYOUT_DB=$(BUILD)/3_place.odb python3 -m pytest -q tests/layout
 
 clean:
 	rm -rf $(BUILD)

@@ -176,6 +176,23 @@ Each slice holds the 64 window flip-flops of one bit of one pixel and the eight 
 that bit, at the slice's east end next to the multipliers that read them. The slice script places these 2,304
 registers after the scan swap, and the rest of the logic is placed around them.
 
+Power grid
+----------
+
+VDD and VSS run as rails on M1 and M2 along every row, as straps on M5 (5.4 um pitch, crossing the macros'
+M4 supply stripes) and M6, and as a top grid of 1.6 um straps at 10.8 um pitch on M8 (east-west) and M9
+(north-south). Narrow M7 straps under the M9 straps carry the via stacks from M6 to M8. The block pins are
+the M9 straps.
+
+The block has no bumps of its own, so static IR analysis assumes that it sits under the chip's flip-chip
+array: bumps of 16 um at a 50 um pitch for each rail, VDD and VSS in a checkerboard, with a VSS bump over
+the die centre. Each bump feeds every M9 strap of its net within 8 um of its centre, at three points 6 um
+apart. On the 202.2 x 126.4 um die, 8 VDD bumps and 12 VSS bumps reach a strap, at 12 and 15 strap
+crossings. The three VSS bumps on the east edge reach none.
+scripts/bump_sources.py derives the feed points from the power grid stage's database, and the sign-off
+configuration lists them. The entry banks and partial-sum register files count 2.5 mW and 3 mW each on top
+of the cells' power, as estimates.
+
 Budgets
 -------
 

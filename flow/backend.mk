@@ -4,7 +4,7 @@ VIEWS := $(BUILD)/views
 PYTHON_EXE ?= python3
 VIEW_CORNERS := SS TT FF
 
-.PHONY: cts grt route final gds views
+.PHONY: cts grt route final gds views signoff
 
 # Stage inputs
 cts_inputs = $(HASHES)/place flow/cts.tcl flow/common.tcl $(SDC_FILE)
@@ -37,10 +37,14 @@ $(BUILD)/5_grt.odb: $(HASHES)/grt | $(BUILD)/4_cts.odb
 	@cat $(REPORTS_DIR)/grt_summary.txt
 
 # Detailed routing
+# The router is most of the run and scales with threads, so it alone runs on 8. The
+# count is pinned, since the router's result depends on it.
 route: $(BUILD)/5_route.odb
 
+$(HASHES)/route $(BUILD)/5_route.odb: private THREADS = 8
+
 $(BUILD)/5_route.odb: $(HASHES)/route | $(BUILD)/5_grt.odb
-	$(call run,route,IN_DB=$(BUILD)/5_grt.odb OUT_DB=$@ $(OPENROAD) flow/detail_route.tcl)
+	$(call run,route,THREADS=8 IN_DB=$(BUILD)/5_grt.odb OUT_DB=$@ openroad -exit -no_init -threads 8 flow/detail_route.tcl)
 
 # Fill and the final database, with its DEF
 final: $(BUILD)/6_final.odb
@@ -66,3 +70,19 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(D
 
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
 	$(call run,views_$*,CORNERS=$* VIEW_STEP=timing $(view_settings) $(OPENROAD) flow/views.tcl)
+
+# Whole sign-off
+# The command judges the routed block in both modes, and our own scripts cover the scan
+# chains, the four-state reset, the slices, the Vt share and the clock figures, each
+# also run once on damaged inputs that it must reject. Every part runs even when an
+# earlier one fails, and any failure fails the target.
+signoff: gds views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	tests/scan/run.sh $(VIEWS)/$(DESIGN).v $(REPORTS_DIR)/scan_chains.tsv || status=1; \
+	tests/scan/test_bad_input.sh $(VIEWS)/$(DESIGN).v $(REPORTS_DIR)/scan_chains.tsv || status=1; \
+	tests/fourstate/run.sh --control-only $(VIEWS)/$(DESIGN).v || status=1; \
+	openroad -python -exit -no_init scripts/check_layout.py --corners "$(VIEW_CORNERS)" \
+		--spef $(VIEWS)/$(DESIGN).spef $(BUILD)/6_final.odb || status=1; \
+	LAYOUT_DB=$(BUILD)/6_final.odb python3 -m pytest -q tests/layout || status=1; \
+	exit $$status

@@ -16,6 +16,20 @@ report_design_area
 # Supplies of every cell added since the power grid
 global_connect
 
+# Net names
+# Verilog keeps nets and instances in one name space, and the scan enable tree of the
+# placement stage gives each buffer and its output net the same name. Those nets get a
+# suffix, so that the netlists written from this database compile.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "nets renamed: $renamed"
+
 # Final database and DEF
 # Both are written before any extraction, which would drop the router's patches.
 write_db $::env(OUT_DB)

@@ -1,8 +1,4 @@
 # Hand-off views of the final block
-# VIEW_STEP=layout writes the abstract, netlist, parasitics and constraints, and
-# VIEW_STEP=timing writes the Liberty view of the one corner in CORNERS. A session with
-# several corners loaded gives the fast view the slow clock-to-output, so each corner
-# gets a session of its own.
 set views $::env(VIEWS_DIR)
 set spef $views/dabih_spe.spef
 file mkdir $views
@@ -51,9 +47,12 @@ if {$::env(VIEW_STEP) eq "layout"} {
     read_sdc $::env(SDC_FILE)
     write_sdc -no_timestamp $views/dabih_spe.sdc
 } else {
+    # Liberty view of one corner
+    # With several corners loaded, the fast view would get the slow clock-to-output, so
+    # make gives each corner a session of its own.
     set corner $::env(CORNERS)
-    if {[llength $corner] != 1} {
-        error "a timing view takes exactly one corner, not '$corner'"
+    if {[llength $corner] != 1 || [llength [get_libs -quiet *_${corner}_*]] == 0} {
+        error "a timing view needs the libraries of exactly one corner, and CORNERS is '$corner'"
     }
     read_spef $spef
     set ::clock_tree_built 1

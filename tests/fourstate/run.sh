@@ -32,16 +32,15 @@ done
 
 cd "$(dirname "$0")/../.."
 
-# Tools and kit
+# Tools and cell models
 for tool in iverilog vvp python3; do
     command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-cell_dir="$FLOW_HOME/platforms/asap7/verilog/stdcell"
-[ -f "$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v" ] || fail "no ASAP7 cell models in $cell_dir"
+out=build/fourstate
+models=$(tests/cell_models.sh "$out/cells") || fail "no cell models"
 
 # Sources
-libraries=("$cell_dir"/asap7sc7p5t_*.v "${libraries[@]}")
+libraries=($models "${libraries[@]}")
 if [ ${#sources[@]} -eq 0 ]; then
     [ -f design.json ] || fail "design.json is missing"
     mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
@@ -56,8 +55,6 @@ done
 
 # Compile
 # Cell models are libraries, so only the cells in use are elaborated.
-out=build/fourstate
-mkdir -p "$out"
 library_options=()
 for file in "${libraries[@]}"; do
     library_options+=(-l "$file")
