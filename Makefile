@@ -134,6 +134,7 @@ include flow/backend.mk
 ci:
 	python3 -m pytest -q tests --ignore=tests/layout
 	tests/fourstate/run.sh
+	tests/fourstate/test_bad_input.sh
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff_early

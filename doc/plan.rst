@@ -219,3 +219,23 @@ next block's entries take about 96 west beats, and the block's ideal is about 17
 (the last gather of a block, then 16 beats, then the first read at A + 2) adds a few cycles a block on top of the
 ideal, which leaves the 0.95 goal with a margin of a few percent. The workload run of the testbench measures
 4,512 cycles against an ideal of 4,390, a ratio of 0.973.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f74c763, the last change to rtl/ (the entry bank enable, runs 04 and 05). The
+runs since then (clock tree and global routing) called for no RTL change, and the logic checks of sign-off
+pass on the final netlist. From here on an RTL change needs a reason from a report, a review or a failing test, and is made as an
+ECO on the frozen database where the layout allows.
+
+The outline is fixed with the freeze. It is what the 47% starting utilization gave at run 05:
+
+==========  ===========  ============  ============
+Outline     Width (um)   Height (um)   Area (um2)
+==========  ===========  ============  ============
+Die         202.176      126.360       25,547.0
+Core        195.264      122.040       23,830.0
+==========  ===========  ============  ============
+
+The die is 1.600:1, with 3.456 um of margin west and east and 2.160 um north and south. Core and die edges
+lie on the placement grid (0.054 um sites, 0.270 um rows).
