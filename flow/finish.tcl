@@ -34,3 +34,10 @@ puts "nets renamed: $renamed"
 # Both are written before any extraction, which would drop the router's patches.
 write_db $::env(OUT_DB)
 write_def [file rootname $::env(OUT_DB)].def
+
+# Layout picture
+set ::env(QT_QPA_PLATFORM) offscreen
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+save_image -width 1600 -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+    $::env(REPORTS_DIR)/final.png
