@@ -224,8 +224,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit f74c763, the last change to rtl/ (the entry bank enable, runs 04 and 05). The
-runs since then (clock tree and global routing) called for no RTL change, and the logic checks of sign-off
-pass on the final netlist. From here on an RTL change needs a reason from a report, a review or a failing test, and is made as an
+runs since then (clock tree, routing and the first whole sign-off run, runs 07 to 10) called for no RTL
+change. The logic checks of sign-off pass on the final netlist, and the one setup miss (21.7 ps on the entry
+bank address in run 10) is left to the timing ECO on the routed database. From here on an RTL change needs a reason from a report, a review or a failing test, and is made as an
 ECO on the frozen database where the layout allows.
 
 The outline is fixed with the freeze. It is what the 47% starting utilization gave at run 05:

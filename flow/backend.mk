@@ -4,20 +4,22 @@ VIEWS := $(BUILD)/views
 PYTHON_EXE ?= python3
 VIEW_CORNERS := SS TT FF
 
-.PHONY: cts grt route final gds views signoff
+.PHONY: cts grt route eco final gds views signoff
 
 # Stage inputs
 cts_inputs = $(HASHES)/place flow/cts.tcl flow/common.tcl $(SDC_FILE)
 grt_inputs = $(HASHES)/cts flow/global_route.tcl flow/common.tcl $(SDC_FILE)
 route_inputs = $(HASHES)/grt flow/detail_route.tcl flow/common.tcl
-final_inputs = $(HASHES)/route flow/finish.tcl flow/common.tcl
+eco_inputs = $(HASHES)/route flow/eco.tcl flow/common.tcl $(SDC_FILE)
+final_inputs = $(HASHES)/eco flow/finish.tcl flow/common.tcl
 gds_inputs = $(HASHES)/final flow/stream_gds.py
 views_inputs = $(HASHES)/final flow/views.tcl flow/common.tcl constraints/$(DESIGN).func.sdc
 
 $(HASHES)/cts: $(HASHES)/place
 $(HASHES)/grt: $(HASHES)/cts
 $(HASHES)/route: $(HASHES)/grt
-$(HASHES)/final: $(HASHES)/route
+$(HASHES)/eco: $(HASHES)/route
+$(HASHES)/final: $(HASHES)/eco
 $(HASHES)/gds: $(HASHES)/final
 $(HASHES)/views: $(HASHES)/final
 
@@ -46,11 +48,21 @@ $(HASHES)/route $(BUILD)/5_route.odb: private THREADS = 8
 $(BUILD)/5_route.odb: $(HASHES)/route | $(BUILD)/5_grt.odb
 	$(call run,route,THREADS=8 IN_DB=$(BUILD)/5_grt.odb OUT_DB=$@ openroad -exit -no_init -threads 8 flow/detail_route.tcl)
 
+# Timing ECO on the routed database
+# The ECO's router runs on 8 threads for the same reason as the main route.
+eco: $(BUILD)/5_eco.odb
+
+$(HASHES)/eco $(BUILD)/5_eco.odb: private THREADS = 8
+
+$(BUILD)/5_eco.odb: $(HASHES)/eco | $(BUILD)/5_route.odb
+	$(call run,eco,THREADS=8 CORNERS="SS FF" IN_DB=$(BUILD)/5_route.odb OUT_DB=$@ openroad -exit -no_init -threads 8 flow/eco.tcl)
+	@cat $(REPORTS_DIR)/eco_summary.txt
+
 # Fill and the final database, with its DEF
 final: $(BUILD)/6_final.odb
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(HASHES)/final | $(BUILD)/5_route.odb
-	$(call run,final,IN_DB=$(BUILD)/5_route.odb OUT_DB=$(BUILD)/6_final.odb $(OPENROAD) flow/finish.tcl)
+$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(HASHES)/final | $(BUILD)/5_eco.odb
+	$(call run,final,IN_DB=$(BUILD)/5_eco.odb OUT_DB=$(BUILD)/6_final.odb $(OPENROAD) flow/finish.tcl)
 
 # GDS
 gds: $(BUILD)/6_final.gds

@@ -16,28 +16,18 @@ report_design_area
 # Supplies of every cell added since the power grid
 global_connect
 
-# Net names
-# Verilog keeps nets and instances in one name space, and the scan enable tree of the
-# placement stage gives each buffer and its output net the same name. Those nets get a
-# suffix, so that the netlists written from this database compile.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-        incr renamed
-    }
-}
-puts "nets renamed: $renamed"
-
 # Final database and DEF
 # Both are written before any extraction, which would drop the router's patches.
 write_db $::env(OUT_DB)
 write_def [file rootname $::env(OUT_DB)].def
 
 # Layout picture
+# The top grid on M8 and M9 and the few M7 straps would hide everything else, so they are left out.
 set ::env(QT_QPA_PLATFORM) offscreen
+set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-save_image -width 1600 -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+save_image -width 1000 -display_option {Layers/M7 false} -display_option {Layers/M8 false} \
+    -display_option {Layers/V8 false} -display_option {Layers/M9 false} -display_option {Layers/V9 false} \
+    -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
     $::env(REPORTS_DIR)/final.png

@@ -16,10 +16,16 @@ Run    Date        Commit    Stage reached        WNS (ps)   TNS (ps)    Hold  O
 05     2026-12-22  f74c763   placement repair     -6.6       -24.7       n/a   n/a       n/a  57,184, 7,266 um2
 06     2026-12-22  1dc2cef   placement repair     -6.6       -24.7       n/a   n/a       n/a  57,184, 7,266 um2
 07     2026-12-23  bc8cb5a   clock tree           -0.9       -0.9        +10.0 n/a       n/a  2,603 hold buffers
+08     2026-12-23  992a01c   global route         +0.2       0           +10.0 0         n/a  +374 buffers
+09     2026-12-23  e1eb0b6   detailed route, GDS  n/a        n/a         n/a   0         0    61,836, 8,506 um2
+10     2026-12-23  18d79f6   whole sign-off       -21.7      -223        +2.7  0         6    61,836, 8,506 um2
 =====  ==========  ========  ===================  =========  ==========  ====  ========  ===  ================
 
-No global route has been run on a committed placement yet, so overflow and DRC are not known.
+Runs 08 to 10 time with extracted or global-route parasitics as named in their records. Run 10 is sign-off's
+own timing; its DRC column counts the six rail shorts that sign-off's routing check found, as the router
+itself left no marker.
 Run 02 used flow scripts that were never committed.
 
 Records: ``01_synthesis.rst``, ``02_timing_driven_placement.rst``, ``03_first_placement.rst``,
-``04_05_entry_bank_enable.rst``, ``06_flow_checks.rst``, ``07_clock_tree.rst``.
+``04_05_entry_bank_enable.rst``, ``06_flow_checks.rst``, ``07_clock_tree.rst``, ``08_global_route.rst``,
+``09_detailed_route.rst``, ``10_first_signoff.rst``.

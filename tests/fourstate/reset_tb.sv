@@ -48,7 +48,9 @@ module reset_tb;
     bit checking = 1'b0;
 
     // A netlist can carry X out of the data registers, which have no reset, where the RTL masks
-    // it. +control_only leaves out the checks of east_data for such a run.
+    // it. In a netlist with scan, scan_out is the last register of a chain, which need not have
+    // a reset either. +control_only therefore checks only the control outputs (west_ready,
+    // east_valid and east_type), and leaves out east_data and scan_out.
     bit control_only = 1'b0;
 
     task automatic fail(input string reason);
@@ -65,7 +67,7 @@ module reset_tb;
             if ($isunknown(west_ready)) fail("west_ready is unknown");
             if ($isunknown(east_valid)) fail("east_valid is unknown");
             if ($isunknown(east_type)) fail("east_type is unknown");
-            if ($isunknown(scan_out)) fail($sformatf("scan_out is %b", scan_out));
+            if (!control_only && $isunknown(scan_out)) fail($sformatf("scan_out is %b", scan_out));
             if (!control_only && east_valid === 1'b1 && $isunknown(east_data)) begin
                 fail($sformatf("east_data is %h while east_valid is high", east_data));
             end

@@ -7,68 +7,82 @@ groups of four lanes each work through one output channel at a time, 32 multiply
 activation window and lane registers placed in 32 bit slices. The block is implemented flat on ASAP7 at 941 ps
 (1.0625 GHz) with eight SRAM macros.
 
-![Placed layout, run 05](runs/images/place_05.png)
+![Routed layout, run 09, with M7 to M9 hidden](runs/images/final_09.png)
 
-**Status: not signed off.** The full-size RTL passes its testbench with coverage and mutants. The flow places it
-at 941 ps with WNS -6.6 ps at SS, and after the clock tree and hold repair setup is -0.9 ps at SS and hold +10.0 ps
-at FF (run 07). Routing, GDS and the full sign-off run are not done yet.
+**Status: not signed off.** The full-size block is routed with no router marker, streamed to GDS, and its
+hand-off views are written (run 09). The first whole sign-off run of that layout (run 10, `signoff run
+signoff/dabih_spe.toml --record`) ended SIGNOFF FAIL. Apart from pending rows that were out of date, it found four
+open items: setup at SS misses by 21.7 ps, 512 pins exceed the slew limit and 10 ports lack a buffer, VSS drops
+4.83% against 3%, and six VSS rail shorts lie under macro edges. `signoff/pending` lists each with its cause. The
+RTL is frozen (doc/plan.rst, RTL freeze), with the outline below.
 
 ## Targets and results
 
-Figures are from commit f74c763 unless a row names another. Bench figures come from the sign-off bench check,
-layout figures from run 05 (`runs/04_05_entry_bank_enable.rst`) and run 07 (`runs/07_clock_tree.rst`). The RTL
-has not changed since f74c763.
+Layout figures are from the database of run 09 (route at commit e1eb0b6, finishing and views at 18d79f6) and the
+sign-off run 10 on it. Bench figures come from the same sign-off run. The RTL has not changed since f74c763.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Clock at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps | WNS -6.6 ps, TNS -24.7 ps after placement repair, no clock tree | run 05 | open until routed |
-| Placed WNS before the clock tree | -47 ps or better | -6.6 ps | run 05 | met |
-| Clock tree | built, with the clock gates | 62 gates kept, 1,595 tree cells, insertion 261 to 367 ps at SS | run 07 (bc8cb5a) | built, not signed off |
-| Setup after the clock tree, placement parasitics | 0 ps | -0.9 ps at SS | run 07 (bc8cb5a) | open until routed |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +21.9 ps at SS, +10.0 ps at FF, 2,603 hold buffers, placement parasitics | run 07 (bc8cb5a) | open until routed |
-| Throughput on the workload | at least 0.95 of ideal | 4390 / 4512 = 0.973 | bench, test=workload | met |
-| Latency, last quad read to east beat | at most 12 cycles | 9 | bench, test=workload | met |
-| Latency spread over channels | 0 | 0 (49 uncontended channels) | bench, test=workload | met |
-| SLVT share | at most 32% of cells | 20.9% placed, 21.0% synthesized | run 05 | met at placement |
-| Cells | planned 50,000, limit 100,000 | 56,397 synthesized (51,050 without buffers), 57,184 placed | run 05 | within limit |
-| Starting utilization, outline | 47%, 1.6:1 | 47.0%, core 195.3 x 122.0 um, die 202.2 x 126.4 um | run 05 | met |
-| Macro pin sides and keep-outs | 6 um, no pin side facing a macro | 6.48 um, none facing | run 05, check_floorplan | met |
-| Slice registers inside their slices after routing | all 2,304 | all 2,304 inside after placement | run 05, check_floorplan | open until routed |
-| Scan | full scan, eight chains | 6,561 SDFH flip-flops, 8 chains of 818 to 819 | run 05, check_floorplan | stitched, not simulated |
-| Static IR drop | at most 3% per rail | not run | | open |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 7 runs pass, 100% lines and branches, 29/30 and 20/20 | signoff --only function checks | met |
-| Four-state reset simulation | no unknown control output | pass at the one-cycle minimum reset and at four cycles | tests/fourstate | met |
-| DRC, LVS, antennas, routing, timing sign-off | SIGNOFF PASS | not run | | open |
+| Setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty, func | 941 ps, slack at least 0 | -21.7 ps, 32 of 13,798 endpoints, TNS -0.223 ns | run 10, slack | open |
+| Setup in shift, hold in func and shift at SS and FF | slack at least 0 | all met, hold worst +2.7 ps | run 10, slack | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 512 pins over 320 ps at SS (worst 367.5 ps), capacitance met | run 10, electrical | open |
+| A buffer at every switching port | every port | 10 ports without one (east_ready, rst_n, scan_out) | run 10, electrical | open |
+| Clocks, port registers near the mean arrival, clock-pin slew at TT | sign-off's limits | met | run 10, clocks | met |
+| Clock insertion and skew at register clock pins | report only | SS 295 to 350 ps (skew 55 ps), TT 213 to 261 ps, FF 167 to 211 ps | scripts/check_layout.py on run 09 | reported |
+| Static IR drop | at most 3% per rail | VDD within 3%, VSS 4.83% (33.8 mV) at the east partial-sum macros | run 10, ir | open |
+| Routing on M1 to M7, no marker, no open or short | none | 0 router markers, 573,109 um of wire, 6 VSS rail shorts under macro edges | run 09, run 10 routing | open |
+| DRC, LVS, antennas | clean | pass (DRC on sign-off's sample of windows, stock classes not judged; LVS by tracing, the kit has no deck; the kit has no antenna rules) | run 10 | met |
+| Equivalence, RTL match, structure, crossings | pass | pass (two compare points rest on random cycles) | run 10 | met |
+| Bench on the final netlist | pass | pass | run 10, gatesim | met |
+| Throughput on the workload | at least 0.95 of ideal | 4390 / 4512 = 0.973 | run 10, bench | met |
+| Latency, last quad read to east beat | at most 12 cycles | 9 | run 10, bench | met |
+| Latency spread over channels | 0 | 0 | run 10, bench | met |
+| SLVT share | at most 32% of cells | 20.4% (12,639 of 61,836) | scripts/check_layout.py on run 09 | met |
+| Slice registers inside their slices after routing | all 2,304 | all 2,304 inside | scripts/check_layout.py on run 09 | met |
+| Scan shift through every chain | eight chains | all 8 pass, 820 or 821 flip-flops each | tests/scan/run.sh on the final netlist | met |
+| Four-state reset, control outputs | none unknown | pass at a 1-cycle and a 4-cycle reset, RTL and final netlist | tests/fourstate/run.sh | met |
+| Power on the workload | report | 82.5 mW (macros at 2.5 and 3 mW each, estimates) | run 10, power | reported |
+| Cells | planned 50,000, limit 100,000 | 56,389 synthesized, 61,836 placed without taps and fill | run 10, size | within limit |
+| Outline, utilization | 1.6:1, 47% at the start | die 202.176 x 126.360 um (25,547.0 um2), 47.0% at the floorplan, 52.6% routed | run 05, run 09 | fixed at RTL freeze |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 7 runs pass, 100% lines and branches, 29/30 and 20/20 | run 10 | met |
 
-What is open is listed in `signoff/pending` with its reason. Known weaknesses:
+What is open is listed in `signoff/pending` with its figure and cause. A timing ECO stage on the routed database
+(`flow/eco.tcl`, `make eco`) is written to repair setup, slew and the port buffers; it had not completed when these
+figures were taken. The IR drop and the rail shorts need the power grid stage and every later stage again.
+
+Known weaknesses:
 
 - One mutant survives at the default seed: reading the partial-sum memory in a tile's first block, where the
   data is not used. It changes only power, so no port test can catch it.
-- The four-state reset bench passes on the RTL. A trial on the synthesized netlist passed for the control
-  outputs but showed unknown bits on east_data with east_valid high, from accumulator registers without reset
-  through gates whose RTL select hides them. This looks like gate-level X pessimism but has not been proved.
-- Icarus Verilog 12 (in /usr/bin) cannot run the kit's clock-gate model; the bench needs version 13, first on PATH.
-- The fetch's read resolution (about 25 cells) still limits the entry bank address path; it is not among the
-  worst paths after run 05, but its slack into the bank address is only +2.9 ps.
+- The four-state bench without `--control-only` fails on the final netlist: scan_out is unknown after reset,
+  because the chains end on registers without reset, and east_data showed unknown bits with east_valid high on the
+  synthesized netlist. Only the control outputs (west_ready, east_valid, east_type) are required to be known.
+- Icarus Verilog 12 (in /usr/bin) cannot run the kit's clock-gate model; the benches need version 13, first on PATH.
+- Hold at FF has only +2.7 ps of margin at sign-off.
+- Detailed routing took 4.9 hours at 8 threads. Its first three passes took 2.5 hours, and the last 30 markers,
+  where the window row clock trunks pass an M5 strap column, took another 1.5 hours (runs/09_detailed_route.rst).
+- DRC ran on 55 of the die's 273 windows, as the sign-off command chooses by default.
 
 ## Using the repository
 
 Tools: the installed `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD, Verilator,
 Icarus Verilog 13, KLayout and Python 3 with pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make ci`. It runs the reference model's tests, the four-state reset simulation, `signoff run
---only lock,design,bench,coverage,mutants`, the flow from synthesis through placement repair, `signoff run --early`
-on the placed database, and `scripts/check_floorplan.py`. It took 13.6 minutes from an empty build folder.
-The flow stops on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or a supply
-pin on no net (`runs/06_flow_checks.rst`). `.ci/run` installs what it
-needs and calls it.
+The test command is `make ci`. It runs the reference model's tests, the four-state reset simulation and its
+bad-input test, `signoff run --only lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches is
+judged there), the flow from synthesis through placement repair, `signoff run --early` on the placed database,
+`scripts/check_floorplan.py`, and the layout check's tests on damaged copies of the placed database. A dry run of
+`.ci/run` in a fresh clone at commit 8dccc31 passed in 15.8 minutes. The flow stops
+on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or a supply pin on no net
+(`runs/06_flow_checks.rst`). `.ci/run` installs what it needs and calls it.
 
 | Command | Result |
 |---|---|
 | `make synth` | `build/dabih_spe/synth/dabih_spe.v`, cell and timing reports |
 | `make place` | floorplan, power grid, scan swap, slices, global placement, scan stitch, repair (`3_place.odb`) |
 | `make cts`, `make grt` | clock tree with setup and hold repair, global routing with repair |
-| `make route final gds views` | detailed routing, fill, GDS and hand-off views (written, not yet run through) |
+| `make route eco final gds views` | detailed routing, timing ECO, fill, GDS and hand-off views (LEF, netlist, SPEF, SDC, Liberty at SS, TT and FF) in `build/dabih_spe/views` |
+| `make signoff` | everything above from a clean checkout, then `signoff run` and the project's own checks (scan shift, four-state reset, layout targets, each with its bad-input test) |
 | `make ci` | the checks above |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
@@ -84,7 +98,7 @@ A stage reruns only when the content of its inputs changes. `build/` may be a li
 | `tb/`, `tests/` | top-level testbench, generated cases, model tests, four-state reset bench |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | Yosys and OpenROAD stage scripts, slice placement script and slice map |
-| `scripts/` | floorplan and scan check |
+| `scripts/` | floorplan and scan check, layout target check, clock report, IR feed points |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | plan, interface specification, design review |
 | `runs/` | run table and records |
