@@ -34,11 +34,6 @@ proc extract_both {spef} {
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-extract_both $reports/eco_before.spef
-puts "before the ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
 # Port buffers
 # Synthesis left east_ready, rst_n and the scan outputs, which the stitch stage added, without
@@ -84,6 +79,15 @@ foreach port_name $port_names {
     $net setSigType SIGNAL
 }
 global_connect
+
+# Timing before the repair
+# The extraction comes after the port buffers, since the repair refuses to start on nets
+# that were edited after the parasitics were read.
+extract_both $reports/eco_before.spef
+puts "before the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # Repair
 # Slews and setup are repaired with a margin, since the extraction here is ours and the

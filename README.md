@@ -47,8 +47,9 @@ sign-off run 10 on it. Bench figures come from the same sign-off run. The RTL ha
 | Testbench, coverage, mutants | pass, 90%, 85% and 70% | 7 runs pass, 100% lines and branches, 29/30 and 20/20 | run 10 | met |
 
 What is open is listed in `signoff/pending` with its figure and cause. A timing ECO stage on the routed database
-(`flow/eco.tcl`, `make eco`) is written to repair setup, slew and the port buffers; it had not completed when these
-figures were taken. The IR drop and the rail shorts need the power grid stage and every later stage again.
+(`flow/eco.tcl`, `make eco`) repairs setup, slew and the port buffers. Its first run (run 11) added 1,078 cells and
+reached +10.3 ps of estimated setup slack, but its reroute had not finished when the session ended, so these
+figures are still those of run 10. The IR drop and the rail shorts need the power grid stage and every later stage again.
 
 Known weaknesses:
 
