@@ -19,7 +19,7 @@ Run    Date        Commit    Stage reached        WNS (ps)   TNS (ps)    Hold  O
 08     2026-12-23  992a01c   global route         +0.2       0           +10.0 0         n/a  +374 buffers
 09     2026-12-23  e1eb0b6   detailed route, GDS  n/a        n/a         n/a   0         0    61,836, 8,506 um2
 10     2026-12-23  18d79f6   whole sign-off       -21.7      -223        +2.7  0         6    61,836, 8,506 um2
-11     2026-12-23  this      timing ECO repair    +10.3 est  0 est       +6.6  n/a       n/a  +1,078 ECO cells
+11     2026-12-23  433c96a   timing ECO repair    +10.3 est  0 est       +6.6  n/a       n/a  +1,078 ECO cells
 =====  ==========  ========  ===================  =========  ==========  ====  ========  ===  ================
 
 Runs 08 to 10 time with extracted or global-route parasitics as named in their records. Run 10 is sign-off's
