@@ -372,7 +372,8 @@ little margin, in part, or on estimates:
   macro's typical-only timing view (run 19).
 - One mutant of sign-off's mutation run survives (number 14). It reads the partial-sum memory in a tile's first
   block, where the data is not used, and no port shows it. The rule is in the interface specification, and
-  tests/psum_read checks it on the RTL, but sign-off's bench may not look inside the design (run 19).
+  tests/psum_read checks it on the RTL with a checker bound into each partial-sum macro. Sign-off's design check
+  rejects a bench that reaches inside the design (bench/inside), so the sign-off bench cannot hold that checker.
 - The full four-state check fails on the netlists, because scan_out is unknown after reset and east_data shows
   unknown bits that are X pessimism of the synthesized accumulators. Only the control outputs (west_ready,
   east_valid, east_type) are required to be known after reset, and they are on the final netlist of run 19.

@@ -122,8 +122,9 @@ the four partial sums of each channel leave on the east port as one sum beat.
 The partial sums are kept between blocks in the partial-sum memory (the psum_ram wrapper, one word of four
 sums per channel). In a tile's first block the memory is not read: the wrapper's read enable stays low and
 the sum starts from zero. In every later block each channel's word is read once, after the previous block
-of the same tile has written it. The memory cannot be seen at the ports, so the testbench checks this rule
-on the wrapper's read enable only in an RTL build with ``+define+PSUM_READ_CHECK``.
+of the same tile has written it. The memory cannot be seen at the ports, so this rule is checked by tests/psum_read,
+which binds a checker into each partial-sum macro (its read and write enables and addresses) and runs every
+bench case on the RTL. The sign-off bench may reach only the ports and does not hold the checker.
 
 The codebook in effect is the one loaded by the last opcode 1 before the tile. After reset every centroid is 0.
 The shape after reset is C = 1 and B = 1, so a tile of any other shape must be preceded by opcode 2.

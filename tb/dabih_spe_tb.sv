@@ -1,3 +1,10 @@
+// State shared between the bench and the checkers that it binds into the design
+package dabih_spe_tb_pkg;
+    bit psum_checking = 1'b0;
+    int psum_failures = 0;
+    string psum_message = "";
+endpackage
+
 // Self-checking top-level testbench, run from the case files of model/make_cases.py
 module dabih_spe_tb;
 
@@ -274,40 +281,18 @@ module dabih_spe_tb;
         end
     end
 
-`ifdef PSUM_READ_CHECK
     // Partial-sum memory reads
-    // A group may read a channel's partial sum only after an earlier block of the same tile wrote
-    // it, so never in a tile's first block. Nothing of this shows at the ports, so the check looks
-    // at the psum_ram wrapper and is built only with +define+PSUM_READ_CHECK on the RTL. Sign-off's
-    // benches must see only the ports, and its mutant and gate-level builds flatten the hierarchy.
-    // Reset leaves the flags alone, because the pipeline goes on for two edges after a reset edge,
-    // and checking starts once the first reset has released the ports, since a random start state
+    // The rule is checked at the pins of every register-file macro by tests/psum_read, which binds
+    // its checker into each instance. Sign-off's benches may reach only the ports, so this bench
+    // holds just the checker's start and its report: with no checker bound, the count stays zero.
+    // Checking starts once the first reset has released the ports, since a random start state
     // may read before that.
-    logic [1:0][127:0] psum_written = '0;
-    bit psum_checking = 1'b0;
-
     always @(posedge clk) begin
-        if (psum_checking && !failed) begin
-            for (int g = 0; g < 2; g++) begin
-                logic [6:0] read_address;
-                logic [6:0] write_address;
-
-                read_address = dut.u_psum_ram.read_address[g];
-                write_address = dut.u_psum_ram.write_address[g];
-                if (dut.u_psum_ram.read_enable[g]) begin
-                    assert (psum_written[g][read_address])
-                    else fail($sformatf("group %0d reads the partial sum of channel %0d, which no earlier block of the tile wrote",
-                                        g, 2 * read_address + g));
-                    psum_written[g][read_address] = 1'b0;
-                end
-                if (dut.u_psum_ram.write_enable[g]) begin
-                    psum_written[g][write_address] = 1'b1;
-                end
-            end
+        dabih_spe_tb_pkg::psum_checking <= dabih_spe_tb_pkg::psum_checking || (started && edge_number > closed_until);
+        if (dabih_spe_tb_pkg::psum_failures != 0 && !failed) begin
+            fail(dabih_spe_tb_pkg::psum_message);
         end
-        psum_checking = psum_checking || (started && edge_number > closed_until);
     end
-`endif
 
     // Port rules
     task automatic check_outputs();

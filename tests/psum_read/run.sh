@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bench runs with the partial-sum read check, which looks inside the DUT
+# Bench runs on the RTL with the partial-sum read check that the bench binds into each register-file macro
 # Usage: tests/psum_read/run.sh [RTL_DIR]
 set -euo pipefail
 
@@ -37,7 +37,7 @@ if [ -n "$rtl_dir" ]; then
         sources[index]="$rtl_dir/$(basename "${sources[index]}")"
     done
 fi
-for file in "${sources[@]}" "${macros[@]}" "${bench[@]}" tests/psum_read/cells.sv; do
+for file in "${sources[@]}" "${macros[@]}" "${bench[@]}" tests/psum_read/cells.sv tests/psum_read/psum_read_check.sv; do
     [ -f "$file" ] || fail "$file is missing"
 done
 
@@ -45,10 +45,10 @@ done
 out=$(realpath -m "${PSUM_READ_OUT:-build/psum_read}")
 rm -rf "$out/obj"
 mkdir -p "$out"
-if ! timeout 1800 verilator --binary --timing -j 4 -DPSUM_READ_CHECK --timescale "$timescale" \
+if ! timeout 1800 verilator --binary --timing -j 4 --timescale "$timescale" \
         --top-module "$top" --Mdir "$out/obj" -o bench --x-initial unique --x-assign unique \
         -Wno-fatal -Wno-lint -Wno-style \
-        tests/psum_read/cells.sv "${macros[@]}" "${sources[@]}" "${bench[@]}" > "$out/build.log" 2>&1; then
+        tests/psum_read/cells.sv "${macros[@]}" "${sources[@]}" "${bench[@]}" tests/psum_read/psum_read_check.sv > "$out/build.log" 2>&1; then
     grep "%Error" "$out/build.log" | head -n 20 || tail -n 20 "$out/build.log"
     fail "the Verilator build failed or timed out, see $out/build.log"
 fi

@@ -57,7 +57,10 @@ Known weaknesses:
   typical only.
 - One mutant survives sign-off's mutation run: reading the partial-sum memory in a tile's first block, where the
   data is not used. No port shows it. The rule is in the interface specification, and tests/psum_read checks it
-  on the RTL (it fails on that mutation), but sign-off's bench may not look inside the design.
+  on the RTL with a checker bound into each partial-sum macro (it fails on that mutation). With the same checker
+  in the bench file, sign-off's mutation run caught mutant 14, but its design check failed (bench/inside: the
+  bench reaches inside the design), so the checker stays outside the sign-off bench. Sign-off's rule that sets
+  aside unused reads did not settle this mutant on the full design.
 - The four-state bench without `--control-only` fails on the netlists: scan_out is unknown after reset, and
   east_data shows unknown bits that are X pessimism of the synthesized accumulators (runs/14_fourstate_netlist.rst).
   Only the control outputs are required to be known.
