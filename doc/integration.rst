@@ -21,13 +21,15 @@ View                        File                                               M
 ==========================  =================================================  ==============
 Abstract                    ``build/dabih_spe/views/dabih_spe.lef``            run 19
 Timing models               ``dabih_spe_SS.lib``, ``_TT.lib``, ``_FF.lib``     run 19
-Netlist, parasitics, SDC    ``dabih_spe.v``, ``dabih_spe.spef``,               run 19
-                            ``dabih_spe.sdc``
+Netlist, parasitics         ``dabih_spe.v``, ``dabih_spe.spef``                run 19
+Constraints by mode         ``dabih_spe.func.sdc``, ``dabih_spe.shift.sdc``    not yet built
 Layout                      ``build/dabih_spe/6_final.gds``                    run 19
 Scan order                  ``build/dabih_spe/reports/scan_chains.tsv``        run 19 database
 ==========================  =================================================  ==============
 
-The timing models are written from the functional constraints with the clock tree as built. The kit has no
+The timing models are written from the functional constraints with the clock tree as built, each corner in
+a session of its own. The constraint views are the mode files of constraints/ as OpenSTA writes them back
+with the tree built, so that each port budget names the clock pin of a port register as its reference. The kit has no
 layout of its entry RAM (fakeram_256x64) or of its register file (fakeregfile_128x64). The block's eight macro
 instances are therefore empty cells in the GDS, and sign-off took them as their LEF pins for DRC and LVS. The
 chip must supply the macro layouts when it streams out.

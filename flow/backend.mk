@@ -3,6 +3,7 @@
 VIEWS := $(BUILD)/views
 PYTHON_EXE ?= python3
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
 
 .PHONY: cts grt route eco final gds views macro_views signoff
 
@@ -13,7 +14,7 @@ route_inputs = $(HASHES)/grt flow/detail_route.tcl flow/common.tcl
 eco_inputs = $(HASHES)/route flow/extract.tcl flow/eco.tcl flow/common.tcl $(SDC_FILE)
 final_inputs = $(HASHES)/eco flow/finish.tcl flow/common.tcl
 gds_inputs = $(HASHES)/final flow/stream_gds.py
-views_inputs = $(HASHES)/final flow/views.tcl flow/common.tcl constraints/$(DESIGN).func.sdc
+views_inputs = $(HASHES)/final flow/views.tcl flow/common.tcl constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 
 $(HASHES)/cts: $(HASHES)/place
 $(HASHES)/grt: $(HASHES)/cts
@@ -77,12 +78,16 @@ $(BUILD)/6_final.gds: $(HASHES)/gds | $(BUILD)/6_final.def
 # Hand-off views
 # The layout session writes the abstract, netlist, parasitics and SDC, and each timing
 # corner then gets a session of its own that reads those parasitics.
-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN).$(mode).sdc)
 
 view_settings = VIEWS_DIR=$(VIEWS) SDC_FILE=constraints/$(DESIGN).func.sdc IN_DB=$(BUILD)/6_final.odb
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc &: $(HASHES)/views | $(BUILD)/6_final.odb
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef &: $(HASHES)/views | $(BUILD)/6_final.odb
 	$(call run,views_layout,CORNERS=TT VIEW_STEP=layout $(view_settings) $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/$(DESIGN).%.sdc: $(VIEWS)/$(DESIGN).spef
+	$(call run,views_$*,VIEW_STEP=constraints VIEW_MODE=$* $(view_settings) SDC_FILE=constraints/$(DESIGN).$*.sdc $(OPENROAD) flow/views.tcl)
 
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
 	$(call run,views_$*,CORNERS=$* VIEW_STEP=timing $(view_settings) $(OPENROAD) flow/views.tcl)

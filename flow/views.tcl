@@ -8,7 +8,8 @@ file mkdir $views
 # so the Liberty views are written from a copy of the SDC without set_driving_cell.
 if {$::env(VIEW_STEP) eq "timing"} {
     set original [open $::env(SDC_FILE)]
-    set copy [open $views/dabih_spe.views.sdc w]
+    set copy_file [file dirname $views]/views_$::env(CORNERS).sdc
+    set copy [open $copy_file w]
     while {[gets $original line] >= 0} {
         if {![string match set_driving_cell* $line]} {
             puts $copy $line
@@ -16,7 +17,7 @@ if {$::env(VIEW_STEP) eq "timing"} {
     }
     close $original
     close $copy
-    set ::env(SDC_FILE) $views/dabih_spe.views.sdc
+    set ::env(SDC_FILE) $copy_file
 }
 
 source flow/common.tcl
@@ -40,12 +41,11 @@ if {$::env(VIEW_STEP) eq "layout"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
-
-    # Constraints with the built tree
-    read_spef $spef
+} elseif {$::env(VIEW_STEP) eq "constraints"} {
+    # Constraints of one mode with the built tree
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
-    write_sdc -no_timestamp $views/dabih_spe.sdc
+    write_sdc -no_timestamp $views/dabih_spe.$::env(VIEW_MODE).sdc
 } else {
     # Liberty view of one corner
     # With several corners loaded, the fast view would get the slow clock-to-output, so
