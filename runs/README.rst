@@ -31,6 +31,7 @@ Run  Date        Commit   Stage reached        WNS (ps)   TNS (ps)  Hold   Overf
 19   2026-12-23  6cac99f  ECO and sign-off     +5.7       0         +0.9   0         0    +208 ECO cells, 63,089
 20   2026-12-23  record   whole sign-off       +5.7       0         +0.9   0         0    verdict on run 19's layout
 21   2026-12-23  f195cf1  clean make signoff   +5.7       0         +0.9   0         0    SIGNOFF PASS in 2 h 8 min
+22   2026-12-23  1557630  bench and mutants    n/a        n/a       n/a    n/a       n/a  read check outside the bench
 ===  ==========  =======  ===================  =========  ========  =====  ========  ===  ============================
 
 Runs 08 to 10 and 15 to 20 time with extracted or global-route parasitics as named in their records. Runs 10
@@ -42,4 +43,5 @@ Records: ``01_synthesis.rst``, ``02_timing_driven_placement.rst``, ``03_first_pl
 ``04_05_entry_bank_enable.rst``, ``06_flow_checks.rst``, ``07_clock_tree.rst``, ``08_global_route.rst``,
 ``09_detailed_route.rst``, ``10_first_signoff.rst``, ``11_timing_eco.rst`` (not completed), ``12_power_grid.rst``,
 ``13_rc_correlation.rst``, ``14_fourstate_netlist.rst``, ``15_global_route.rst``, ``16_detailed_route.rst``,
-``17_timing_eco.rst``, ``18_signoff.rst``, ``19_eco_signoff.rst``, ``20_signoff.rst``, ``21_clean_signoff.rst``.
+``17_timing_eco.rst``, ``18_signoff.rst``, ``19_eco_signoff.rst``, ``20_signoff.rst``, ``21_clean_signoff.rst``,
+``22_psum_read_check.rst``.

@@ -80,9 +80,8 @@ The test command is `make ci`. It runs the reference model's tests, the four-sta
 bad-input test, the partial-sum read check and its bad-input test, `signoff run --only
 lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches is judged there), the flow from
 synthesis through placement repair, `signoff run --early` on the placed database, `scripts/check_floorplan.py`,
-and the layout check's tests on damaged copies of the placed database. `.ci/run` in a fresh clone at 2ea62f7 with
-an empty HOME stopped at the floorplan check, whose macro rule predated the rail clearance; with the rule fixed
-it passed at 4235de2 in the same clone (320 s, placement reused from the first run). The flow stops
+and the layout check's tests on damaged copies of the placed database. `.ci/run` in a fresh clone of 7a80224 with
+an empty HOME passed in 7 minutes 48 seconds. The flow stops
 on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or a supply pin on no net
 (`runs/06_flow_checks.rst`). `.ci/run` installs what it needs and calls it.
 
