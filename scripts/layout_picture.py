@@ -1,4 +1,4 @@
-# Layout picture of a GDS for the README and the run records, with the top metals hidden
+# Layout picture of a GDS for the README and the run records, routing metals M1 to M6 only
 # Usage: $PYTHON_EXE scripts/layout_picture.py GDS PNG [WIDTH]
 
 import os
@@ -27,18 +27,24 @@ view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Top metals
-# The M8 and M9 straps and the M7 strap layer cover the logic, so they and their vias are hidden.
-hidden = re.compile(r"^\s*\d+\s*/\s*\d+\s+(M7|M8|M9|V6|V7|V8)\s")
+# Layers
+# Only the routing metals M1 to M6 are drawn, without vias. The M7 to M9 straps cover the logic, and the
+# cells' lower layers, fill included, would hide the wiring.
+# The layer properties' own colours are pale at this scale, so each metal gets a strong one.
+colours = {"M1": 0x808080, "M2": 0x2060ff, "M3": 0x20c040, "M4": 0xe02020, "M5": 0xe0c000, "M6": 0xc040e0}
+shown_layers = re.compile(r"^\s*\d+\s*/\s*\d+\s+(M[1-6])\s+drawing")
 shown = 0
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
-    if hidden.match(node.name):
-        node.visible = False
-        view.set_layer_properties(iterator, node)
-    elif node.visible:
+    match = shown_layers.match(node.name)
+    node.visible = bool(match)
+    if match:
+        node.fill_color = colours[match.group(1)]
+        node.frame_color = colours[match.group(1)]
+        node.dither_pattern = 0
         shown += 1
+    view.set_layer_properties(iterator, node)
     iterator.next()
 if shown == 0:
     sys.exit("no layer of the layer properties is shown")

@@ -7,44 +7,58 @@ groups of four lanes each work through one output channel at a time, 32 multiply
 activation window and lane registers placed in 32 bit slices. The block is implemented flat on ASAP7 at 941 ps
 (1.0625 GHz) with eight SRAM macros.
 
-![Final layout, run 19, with M7 to M9 hidden](runs/images/final_19.png)
+![Final layout of release 1.0 (run 23), metals M1 to M6](runs/images/final_23.png)
 
-**Status: signed off, SIGNOFF PASS.** One `make signoff` from a clean checkout of f195cf1 rebuilt the block from
-synthesis to GDS and views and ended SIGNOFF PASS in about 2 hours 8 minutes (run 21), with the same figures as
-runs 19 and 20, and `signoff/pending` is empty. No release run (`signoff run --release`) has been made yet. The
-RTL is frozen (the plan, RTL freeze).
+**Status: release 1.0, signed off (SIGNOFF PASS).** The release commit is 40db60f, tagged `v1.0`. One
+`make signoff` from a fresh clone of it rebuilt the block from synthesis to GDS and views in 65 minutes, and
+`signoff run signoff/dabih_spe.toml --release` on that result gave SIGNOFF PASS, 29 checks passed with the lock
+compared and nothing pending (run 23). The RTL is frozen (the plan, RTL freeze).
+
+## Release 1.0
+
+Signed off at 40db60f: the flat block at 941 ps in the `func` and `shift` modes at SS, TT and FF, with every
+check of the `signoff` command passed or not applicable (frozen, antenna, rebuilt, levels and faults have nothing
+to judge in this design), and the project's own scan shift, four-state reset (control outputs) and layout target checks passed in
+that run. The partial-sum read check, which is not part of `make signoff`, passed in `make ci` on a fresh
+clone of 7a80224, whose RTL and bench equal the release's. `signoff/pending` is empty, so no row stays pending.
+
+`make signoff` (or `make views` after the layout stages) puts the hand-off views in `build/dabih_spe/views`:
+the abstract `dabih_spe.lef`, the netlist `dabih_spe.v`, the parasitics `dabih_spe.spef`, the timing models
+`dabih_spe_SS.lib`, `dabih_spe_TT.lib` and `dabih_spe_FF.lib`, and the constraints `dabih_spe.func.sdc` and
+`dabih_spe.shift.sdc`. The GDS is `build/dabih_spe/6_final.gds`, and the scan order is
+`build/dabih_spe/reports/scan_chains.tsv`. doc/integration.rst describes the views and how the block is
+placed on the chip. The weaknesses below still hold for the release.
 
 ## Targets and results
 
-Layout figures are sign-off's own on the layout of run 19 (run 19's and run 20's sign-off runs, which read the same
-figures), and the project's scripts on the same database. Bench figures come from the same sign-off runs. The RTL
-has not changed since f74c763.
+Layout and bench figures are sign-off's own from the release run (run 23), and the project's scripts on the same
+database. They equal those of runs 19 to 21 exactly. The RTL has not changed since f74c763.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty, func | 941 ps, slack at least 0 | +5.7 ps | run 19, slack | met |
-| Setup in shift, hold in func and shift at SS, TT and FF | slack at least 0 | shift setup +1,838 ps; hold worst +0.9 ps at FF | run 19, slack | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 289.7 ps at SS (limit 320), capacitance 16.6 of 23.0 fF | run 19, electrical | met |
-| A buffer at every switching port | every port | every port | run 19, electrical | met |
-| Clocks, port registers near the mean arrival, clock-pin slew at TT | sign-off's limits | port register skew 45.8 ps (limit 47.05), clock slew 22.4 ps (limit 60) | run 19, clocks | met |
-| Clock insertion and skew at register clock pins | report only | SS 310 to 393 ps (skew 83 ps), TT 223 to 297 ps, FF 176 to 243 ps | scripts/check_layout.py, run 19 | reported |
-| Static IR drop under the assumed bump array | at most 3% per rail | VDD 1.17%, VSS 1.47% | run 19, ir | met |
-| Routing on M1 to M7, no marker, no open or short | none | 0 router markers, 0 opens, 0 shorts, 590.9 mm of wire | run 19, routing | met |
-| DRC, LVS, antennas | clean | pass (DRC on sign-off's sample of windows, stock classes not judged; LVS by tracing, the kit has no deck; the kit has no antenna rules) | run 19 | met |
-| Equivalence, RTL match, structure, crossings | pass | pass (two compare points rest on random cycles) | run 19 | met |
-| Bench on the final netlist | pass | pass, 10 runs | run 19, gatesim | met |
-| Throughput on the workload | at least 0.95 of ideal | 4390 / 4512 = 0.973 | run 19, bench | met |
-| Latency, last quad read to east beat | at most 12 cycles | 9 | run 19, bench | met |
-| Latency spread over channels | 0 | 0 | run 19, bench | met |
-| SLVT share | at most 32% of cells | 20.5% (12,950 of 63,089) | scripts/check_layout.py, run 19 | met |
-| Slice registers inside their slices after routing | all 2,304 | all 2,304 inside | scripts/check_layout.py, run 19 | met |
-| Scan shift through every chain | eight chains | all 8 pass, 820 or 821 flip-flops each | tests/scan/run.sh, run 19 netlist | met |
-| Four-state reset, control outputs | none unknown | pass at a 1-cycle and a 4-cycle reset, RTL and final netlist | tests/fourstate/run.sh, run 19 netlist | met |
-| Power on the workload | report | 47.5 mW, of which 22.1 mW macros at 2.5 and 3 mW each (estimates) | run 19, power | reported |
-| Cells | planned 50,000, limit 100,000 | 56,389 synthesized, 63,089 placed without taps and fill | run 19, size | within limit |
-| Outline, utilization | die area at most 25,547.0 um2, aspect 1.59 to 1.61 | die 202.176 x 126.360 um (25,547.0 um2, 1.600), 47.0% at the floorplan, 53.3% routed | run 19, goals | met |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 10 runs pass, 100% lines and branches, 29/30 and 20/20 | run 19 | met |
-| `make signoff` run time from a clean checkout | about 4 hours | SIGNOFF PASS after about 2 h 8 min | run 21 | met |
+| Setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty, func | 941 ps, slack at least 0 | +5.7 ps | run 23, slack | met |
+| Setup in shift, hold in func and shift at SS, TT and FF | slack at least 0 | shift setup +1,838 ps; hold worst +0.9 ps at FF | run 23, slack | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 289.7 ps at SS (limit 320), capacitance 16.6 of 23.0 fF | run 23, electrical | met |
+| A buffer at every switching port | every port | every port | run 23, electrical | met |
+| Clocks, port registers near the mean arrival, clock-pin slew at TT | sign-off's limits | port register skew 45.8 ps (limit 47.05), clock slew 22.4 ps (limit 60) | run 23, clocks | met |
+| Clock insertion and skew at register clock pins | report only | SS 310 to 393 ps (skew 83 ps), TT 223 to 297 ps, FF 176 to 243 ps | scripts/check_layout.py, run 23 | reported |
+| Static IR drop under the assumed bump array | at most 3% per rail | VDD 1.17%, VSS 1.47% | run 23, ir | met |
+| Routing on M1 to M7, no marker, no open or short | none | 0 router markers, 0 opens, 0 shorts, 590.9 mm of wire | run 23, routing | met |
+| DRC, LVS, antennas | clean | pass (DRC on sign-off's sample of windows, stock classes not judged; LVS by tracing, the kit has no deck; the kit has no antenna rules) | run 23 | met |
+| Equivalence, RTL match, structure, crossings | pass | pass (two compare points rest on random cycles) | run 23 | met |
+| Bench on the final netlist | pass | pass, 10 runs | run 23, gatesim | met |
+| Throughput on the workload | at least 0.95 of ideal | 4390 / 4512 = 0.973 | run 23, bench | met |
+| Latency, last quad read to east beat | at most 12 cycles | 9 | run 23, bench | met |
+| Latency spread over channels | 0 | 0 | run 23, bench | met |
+| SLVT share | at most 32% of cells | 20.5% (12,950 of 63,089) | scripts/check_layout.py, run 23 | met |
+| Slice registers inside their slices after routing | all 2,304 | all 2,304 inside | scripts/check_layout.py, run 23 | met |
+| Scan shift through every chain | eight chains | all 8 pass, 820 or 821 flip-flops each | tests/scan/run.sh, run 23 netlist | met |
+| Four-state reset, control outputs | none unknown | pass at a 1-cycle and a 4-cycle reset, RTL and final netlist | tests/fourstate/run.sh, run 23 netlist | met |
+| Power on the workload | report | 47.5 mW, of which 22.1 mW macros at 2.5 and 3 mW each (estimates) | run 23, power | reported |
+| Cells | planned 50,000, limit 100,000 | 56,389 synthesized, 63,089 placed without taps and fill | run 23, size | within limit |
+| Outline, utilization | die area at most 25,547.0 um2, aspect 1.59 to 1.61 | die 202.176 x 126.360 um (25,547.0 um2, 1.600), 47.0% at the floorplan, 53.3% routed | run 23, goals | met |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 10 runs pass, 100% lines and branches, 29/30 and 20/20 | run 23 | met |
+| `make signoff` run time from a clean checkout | about 4 hours | SIGNOFF PASS after 65 min (2 h 8 min in run 21, on another machine) | run 23 | met |
 
 How the open items of run 10 were closed is in runs 12 to 19: the top power grid is laid out against the bump
 array, with M5 straps over the macros (run 12); the flow estimates wires with layer capacitance fitted to
@@ -90,7 +104,8 @@ on a constraint that matches nothing, an unconstrained endpoint, an illegal macr
 | `make synth` | `build/dabih_spe/synth/dabih_spe.v`, cell and timing reports |
 | `make place` | floorplan, power grid, scan swap, slices, global placement, scan stitch, repair (`3_place.odb`) |
 | `make cts`, `make grt` | clock tree with setup and hold repair, global routing with repair |
-| `make route eco final gds views` | detailed routing, timing ECO, fill, GDS and hand-off views (LEF, netlist, SPEF, SDC, Liberty at SS, TT and FF) in `build/dabih_spe/views` |
+| `make route eco final gds views` | detailed routing, timing ECO, fill, GDS and hand-off views (LEF, netlist, SPEF, SDC of each mode, Liberty at SS, TT and FF) in `build/dabih_spe/views` |
+| `make picture` | the layout picture `build/dabih_spe/6_final.png` from the GDS (scripts/layout_picture.py) |
 | `make signoff` | everything above from a clean checkout, then `signoff run` and the project's own checks (scan shift, four-state reset, layout targets, each with its bad-input test) |
 | `make ci` | the checks above |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
