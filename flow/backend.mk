@@ -5,7 +5,7 @@ PYTHON_EXE ?= python3
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 
-.PHONY: cts grt route eco final gds picture views macro_views signoff
+.PHONY: cts grt route eco final gds views macro_views signoff
 
 # Stage inputs
 cts_inputs = $(HASHES)/place flow/cts.tcl flow/common.tcl $(SDC_FILE)
@@ -74,12 +74,6 @@ gds: $(BUILD)/6_final.gds
 
 $(BUILD)/6_final.gds: $(HASHES)/gds | $(BUILD)/6_final.def
 	$(call run,gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/6_final.def $@)
-
-# Layout picture for the README and the run records
-picture: $(BUILD)/6_final.png
-
-$(BUILD)/6_final.png: $(BUILD)/6_final.gds scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py $< $@ 1000
 
 # Hand-off views
 # The layout session writes the abstract, netlist, parasitics and SDC, and each timing

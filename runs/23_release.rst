@@ -60,8 +60,7 @@ Placed cells, SLVT share                  63,089, 20.5%       63,089, 20.5%
 The hand-off views are in ``build/dabih_spe/views``: ``dabih_spe.lef``, ``dabih_spe.v``, ``dabih_spe.spef``,
 ``dabih_spe_SS.lib``, ``dabih_spe_TT.lib``, ``dabih_spe_FF.lib``, ``dabih_spe.func.sdc`` and
 ``dabih_spe.shift.sdc``, with the GDS at ``build/dabih_spe/6_final.gds``. The picture (runs/images/final_23.png)
-was drawn from that GDS by scripts/layout_picture.py, which was committed after the release commit and does not
-take part in the build.
+is the one that the final stage draws (``build/dabih_spe/reports/final.png``), with M7 to M9 hidden.
 
 Not judged: DRC covered 55 of 273 windows, and 42,324 markers in 15 rules that stock blocks also break; LVS traced
 the metal to the cells' pins, as the kit has no LVS deck; the kit has no antenna rules; the macros' timing and

@@ -7,7 +7,7 @@ groups of four lanes each work through one output channel at a time, 32 multiply
 activation window and lane registers placed in 32 bit slices. The block is implemented flat on ASAP7 at 941 ps
 (1.0625 GHz) with eight SRAM macros.
 
-![Final layout of release 1.0 (run 23), metals M1 to M6](runs/images/final_23.png)
+![Final layout of release 1.0 (run 23), with M7 to M9 hidden](runs/images/final_23.png)
 
 **Status: release 1.0, signed off (SIGNOFF PASS).** The release commit is 40db60f, tagged `v1.0`. One
 `make signoff` from a fresh clone of it rebuilt the block from synthesis to GDS and views in 65 minutes, and
@@ -105,7 +105,6 @@ on a constraint that matches nothing, an unconstrained endpoint, an illegal macr
 | `make place` | floorplan, power grid, scan swap, slices, global placement, scan stitch, repair (`3_place.odb`) |
 | `make cts`, `make grt` | clock tree with setup and hold repair, global routing with repair |
 | `make route eco final gds views` | detailed routing, timing ECO, fill, GDS and hand-off views (LEF, netlist, SPEF, SDC of each mode, Liberty at SS, TT and FF) in `build/dabih_spe/views` |
-| `make picture` | the layout picture `build/dabih_spe/6_final.png` from the GDS (scripts/layout_picture.py) |
 | `make signoff` | everything above from a clean checkout, then `signoff run` and the project's own checks (scan shift, four-state reset, layout targets, each with its bad-input test) |
 | `make ci` | the checks above |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
