@@ -48,6 +48,28 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
+
+# Hold on the extracted wires
+# repair_timing re-estimates each net that it tries and then leaves, and reads that net's
+# hold on the estimate from then on. In run 23 the partial-sum write data left the repair
+# at +5.5 ps on the estimate and +0.9 ps extracted, with no cell changed. So we read the
+# extraction again and put a delay cell in front of each endpoint still under the margin.
+foreach corner {SS FF} {
+    read_spef -corner $corner $::env(SPEF)
+}
+set hold_paths [find_timing_paths -path_delay min -slack_max 5 -group_path_count 1000 \
+    -endpoint_path_count 1]
+set index 0
+foreach path $hold_paths {
+    set pin [get_property $path endpoint]
+    puts "hold below 5 ps after the repair: [get_full_name $pin] [format %.1f [get_property $path slack]] ps"
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+        -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+        -buffer_name hold_extracted_$index -net_name hold_extracted_net_$index
+    incr index
+}
+puts "delay cells on extracted hold: $index"
 set_dont_use $delay_cells
 
 set changed {}
