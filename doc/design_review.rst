@@ -151,7 +151,7 @@ Minor findings
      - With scan_en held in the flow's constraints, shift paths get no hold repair.
      - minor
      - The flow's constraints leave scan_en free, and only the sign-off modes hold it.
-     - run 20, hold in shift mode: +14.2 ps at SS and +0.9 ps at FF (met)
+     - run 25, hold in shift mode: +14.3 ps at SS and +5.8 ps at FF (met)
    * - m5
      - The latency could not be measured at the ports.
      - minor

@@ -8,10 +8,10 @@ clock (clk, 941 ps in functional mode), one synchronous reset (rst_n) and eight 
 carry is specified in the interface specification. These notes give what the chip needs in order to place,
 power, clock, time and test the block.
 
-Layout figures below come from the final database of the release run, run 23, made by ``make signoff`` from a
-fresh clone of release 1.0 (commit 40db60f), and from sign-off's ``--release`` run on it (SIGNOFF PASS, nothing
-pending). Every table names the run that made its figures. Runs 19 to 21 built the same database and gave the
-same figures.
+Layout figures below come from the final database of release 1.1 (commit 1c868e7), run 25, made by
+``make signoff`` from a fresh clone, and from sign-off's ``--release`` run on it (SIGNOFF PASS, nothing pending).
+Every table names the run that made its figures. Release 1.0 (run 23) differs only in the timing ECO, which
+left it with +0.9 ps of hold at FF where release 1.1 has +5.8 ps.
 Figures of the RTL bench (latency, throughput) do not depend on the layout.
 
 Hand-off views
@@ -20,12 +20,12 @@ Hand-off views
 ==========================  =================================================  ==============
 View                        File                                               Made by
 ==========================  =================================================  ==============
-Abstract                    ``build/dabih_spe/views/dabih_spe.lef``            run 23
-Timing models               ``dabih_spe_SS.lib``, ``_TT.lib``, ``_FF.lib``     run 23
-Netlist, parasitics         ``dabih_spe.v``, ``dabih_spe.spef``                run 23
-Constraints by mode         ``dabih_spe.func.sdc``, ``dabih_spe.shift.sdc``    run 23
-Layout                      ``build/dabih_spe/6_final.gds``                    run 23
-Scan order                  ``build/dabih_spe/reports/scan_chains.tsv``        run 23 database
+Abstract                    ``build/dabih_spe/views/dabih_spe.lef``            run 25
+Timing models               ``dabih_spe_SS.lib``, ``_TT.lib``, ``_FF.lib``     run 25
+Netlist, parasitics         ``dabih_spe.v``, ``dabih_spe.spef``                run 25
+Constraints by mode         ``dabih_spe.func.sdc``, ``dabih_spe.shift.sdc``    run 25
+Layout                      ``build/dabih_spe/6_final.gds``                    run 25
+Scan order                  ``build/dabih_spe/reports/scan_chains.tsv``        run 25 database
 ==========================  =================================================  ==============
 
 The timing models are written from the functional constraints with the clock tree as built, each corner in
@@ -50,7 +50,7 @@ Core     195.264 x 122.040    23,830.0        3.456, 2.160
 
 Every signal pin sits on the outline and reaches 0.24 um into the block. The pin shapes are 0.024 um wide on
 M4 and M5 and 0.032 um on M6. Pins are listed from north to south on the side edges and from west to east on
-the north edge. The south edge has no pins. The positions are those of the run 23 abstract, and they are
+the north edge. The south edge has no pins. The positions are those of the run 25 abstract, and they are
 the same as in the earlier layouts, because flow/pins.tcl derives them from the outline alone.
 
 =====  =====  ================================================  ===========================  =========
@@ -72,13 +72,13 @@ Top    M9     VDD, VSS straps                                   see Power       
 Layers and blockages
 ~~~~~~~~~~~~~~~~~~~~
 
-Signals route on M1 to M7, and M8 and M9 carry power only. The routed block of run 23 has 100.8 mm of signal
+Signals route on M1 to M7, and M8 and M9 carry power only. The routed block of run 25 has 100.9 mm of signal
 wire on M2, 143.8 on M3, 153.6 on M4, 85.4 on M5, 84.6 on M6, 22.6 on M7 and none on M1, M8 or M9
 (590.9 mm in all).
 
 The abstract obstructs every layer that the block occupies, M1 to M9 and the six threshold-voltage implant layers
 (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP), each with one rectangle over the full width from y = 1.453 um to the
-north edge (run 23). The rectangle leaves a strip of 1.453 um along the south edge uncovered. We do not promise
+north edge (run 25). The rectangle leaves a strip of 1.453 um along the south edge uncovered. We do not promise
 that the strip stays empty, and the chip should treat the whole outline as blocked. Chip wiring therefore reaches
 the block only at its edge pins and, from above, at the M9 supply straps. No chip signal can cross the block.
 
@@ -96,8 +96,8 @@ centre of that net.
 Net         Straps  Width (um)    Pitch of     First strap x (um)   Strap y (um)           Run
                                   a net (um)
 ==========  ======  ============  ===========  ===================  =====================  ======
-VSS         20      2.0           10.0         5.088 to 7.088       2.151 to 124.209       run 23
-VDD         19      2.0           10.0         10.088 to 12.088     2.151 to 124.209       run 23
+VSS         20      2.0           10.0         5.088 to 7.088       2.151 to 124.209       run 25
+VDD         19      2.0           10.0         10.088 to 12.088     2.151 to 124.209       run 25
 ==========  ======  ============  ===========  ===================  =====================  ======
 
 The strap centres are at x = 6.088 um plus a multiple of 10 um for VSS and at x = 11.088 um plus a multiple of
@@ -137,9 +137,9 @@ reason. The drop in the bumps and the package is the chip's, and it adds to thes
 ======  ===============  ==================  ===================  ========================================  =====  ======
 Rail    Bumps on straps  Strap crossings     Feed points          Worst drop                                Limit  Run
 ======  ===============  ==================  ===================  ========================================  =====  ======
-VDD     8 of 8           16                  48                   1.17% (8.19 mV) at the clock buffer of    3%     run 23
+VDD     8 of 8           16                  48                   1.17% (8.19 mV) at the clock buffer of    3%     run 25
                                                                   u_psum_g1_h1 (184.14, 55.89)
-VSS     15 of 15         24                  72                   1.47% (10.3 mV) at cell _064175_          3%     run 23
+VSS     15 of 15         24                  72                   1.47% (10.3 mV) at cell _064175_          3%     run 25
                                                                   (36.05, 44.28)
 ======  ===============  ==================  ===================  ========================================  =====  ======
 
@@ -161,23 +161,23 @@ neighbouring registers by that amount.
 Corner                 Mean arrival   Register clock pins  Skew       Macro clock pins    Liberty clock tree    Run
                        at registers   (late arrivals)                                     path, rise
 =====================  =============  ===================  =========  ==================  ====================  ======
-SS 0.63 V 100 C        320.4 ps       310.1 to 392.8 ps    82.7 ps    not measured        247.9 to 337.1 ps     run 23
-TT 0.70 V 25 C         233.4 ps       223.4 to 297.1 ps    73.6 ps    not measured        184.7 to 261.4 ps     run 23
-FF 0.77 V 0 C          185.0 ps       175.5 to 243.2 ps    67.7 ps    not measured        148.8 to 218.2 ps     run 23
+SS 0.63 V 100 C        320.4 ps       310.1 to 392.9 ps    82.8 ps    not measured        247.9 to 337.2 ps     run 25
+TT 0.70 V 25 C         233.4 ps       223.4 to 297.2 ps    73.8 ps    not measured        184.7 to 261.5 ps     run 25
+FF 0.77 V 0 C          185.0 ps       175.5 to 243.3 ps    67.8 ps    not measured        148.8 to 218.3 ps     run 25
 =====================  =============  ===================  =========  ==================  ====================  ======
 
 The mean arrival is sign-off's, midway between early and late arrivals at the 6,561 registers. The register
 ranges come from scripts/check_layout.py on the SPEF of the views and carry the late derate. That script
 reports no macro clock pins, and the macro column has not been measured on this layout. The Liberty column
-gives the min_clock_tree_path and max_clock_tree_path arcs of clk in the timing models of run 23, which a chip
+gives the min_clock_tree_path and max_clock_tree_path arcs of clk in the timing models of run 25, which a chip
 STA with those models uses. Other clock figures:
 
 ===================================================  ======================================  ======
 Item                                                 Figure                                  Run
 ===================================================  ======================================  ======
-clk pin capacitance, SS, TT, FF                      13.2, 13.4, 13.7 fF                     run 23
-Clock slew at register clock pins, TT                22.4 ps (limit 60 ps)                   run 23
-Port registers from the mean arrival, SS, TT, FF     45.8, 43.1, 41.0 ps (limit 47.05 ps)    run 23
+clk pin capacitance, SS, TT, FF                      13.2, 13.4, 13.7 fF                     run 25
+Clock slew at register clock pins, TT                22.4 ps (limit 60 ps)                   run 25
+Port registers from the mean arrival, SS, TT, FF     45.9, 43.2, 41.1 ps (limit 47.05 ps)    run 25
 ===================================================  ======================================  ======
 
 Port timing
@@ -208,9 +208,9 @@ the next edge.
 ===============================================  ===================================  ======
 Port slack in functional mode                    Worst                                Run
 ===============================================  ===================================  ======
-Output setup at SS                               +169.3 ps (east_data[4])             run 23
-Output hold at FF                                +36.8 ps (scan_out[4])               run 23
-Input setup at SS                                not reported on its own              run 23
+Output setup at SS                               +170.9 ps (east_data[4])             run 25
+Output hold at FF                                +36.8 ps (scan_out[4])               run 25
+Input setup at SS                                not reported on its own              run 25
 ===============================================  ===================================  ======
 
 Port registers
@@ -220,7 +220,7 @@ Outputs come straight from registers, and the west inputs go straight into regis
 pass through logic first, because east_ready must move the east queue in the cycle it is sampled and rst_n
 closes the handshakes at the first edge that sees it. Sign-off wants a buffer between a port and any logic, so
 each of the two enters through a port buffer (a BUFx4). The last flip-flop of every chain also drives
-functional logic, so each scan_out leaves through a port buffer as well. In run 23 sign-off counts 418 port
+functional logic, so each scan_out leaves through a port buffer as well. In run 25 sign-off counts 418 port
 registers and finds no port that meets logic without a buffer.
 
 =================================  ==============================================================================
@@ -298,7 +298,7 @@ tile is recorded by the time that tile's done marker has left, and a status requ
 
 Let R be the edge at which a channel's last quad is read (the read that won the east slot). With east_ready
 high and no earlier beat waiting, its sum beat is in the output register from edge R+9 and moves at R+10. The
-bench measures 9 cycles of latency with a spread of 0 over all channels, against a limit of 12 (run 23, RTL
+bench measures 9 cycles of latency with a spread of 0 over all channels, against a limit of 12 (run 25, RTL
 bench).
 
 Scan
@@ -312,14 +312,14 @@ inverts.
 =====  ======================  =======================  ===========  =======
 Chain  scan_in, scan_out y     Flip-flops               Inverts      Run
 =====  ======================  =======================  ===========  =======
-0      118.480 um              820                      no           run 23
-1      102.672 um              820                      no           run 23
-2      86.864 um               820                      no           run 23
-3      71.056 um               820                      no           run 23
-4      55.312 um               820                      no           run 23
-5      39.504 um               820                      no           run 23
-6      23.696 um               820                      no           run 23
-7      7.888 um                821                      yes          run 23
+0      118.480 um              820                      no           run 25
+1      102.672 um              820                      no           run 25
+2      86.864 um               820                      no           run 25
+3      71.056 um               820                      no           run 25
+4      55.312 um               820                      no           run 25
+5      39.504 um               820                      no           run 25
+6      23.696 um               820                      no           run 25
+7      7.888 um                821                      yes          run 25
 =====  ======================  =======================  ===========  =======
 
 scan_in[i] is on the west edge and scan_out[i] on the east edge, both on M6, and scan_en is on the north edge
@@ -329,9 +329,9 @@ every layout. Their lengths follow from the 6,561 flip-flops and change only wit
 =======================================================  ==================================  ======
 Item                                                     Figure                              Run
 =======================================================  ==================================  ======
-Shift simulation through every chain, final netlist      8 of 8 chains pass                  run 23
-Setup slack in shift at SS                               +1,838 ps                           run 23
-Hold slack in shift at FF                                +0.9 ps                             run 23
+Shift simulation through every chain, final netlist      8 of 8 chains pass                  run 25
+Setup slack in shift at SS                               +1,836 ps                           run 25
+Hold slack in shift at FF                                +5.8 ps                             run 25
 =======================================================  ==================================  ======
 
 The chain ends have no reset, so scan_out is unknown after reset in a four-state simulation. It carries no
@@ -349,42 +349,43 @@ views without the power tables, so each macro counts the specification's 2.5 mW 
 ==============================================  ============  ===========  ======
 Group                                           Power (mW)    Estimate     Run
 ==============================================  ============  ===========  ======
-Clock network                                   5.36          no           run 23
-Registers                                       6.32          no           run 23
-Combinational logic                             13.71         no           run 23
-Macros (22.0 of it the fixed allowance)         22.09         yes          run 23
-Total                                           47.47         yes          run 23
-Leakage, included above                         0.19          yes          run 23
+Clock network                                   5.36          no           run 25
+Registers                                       6.32          no           run 25
+Combinational logic                             13.71         no           run 25
+Macros (22.0 of it the fixed allowance)         22.09         yes          run 25
+Total                                           47.47         yes          run 25
+Leakage, included above                         0.19          yes          run 25
 ==============================================  ============  ===========  ======
 
-The workload ran for 4,311 ns and took 204.7 nJ (run 23). Power at SS or FF and power in scan shift have not
+The workload ran for 4,311 ns and took 204.7 nJ (run 25). Power at SS or FF and power in scan shift have not
 been measured.
 
 Timing paths that touch a macro are estimates too, since the macros' timing views are typical only. The worst
-hold path at FF in run 23 is one of them: it ends at the write data of partial-sum macro g0_h1
-(u_psum_ram.u_psum_g0_h1). The worst setup path at SS (+5.7 ps) runs between two registers of group 1's
+hold path at FF in run 25 (+5.8 ps) is a scan path between two registers, and the worst that ends at a macro
+is +5.9 ps, at the write data of partial-sum macro g1_h1 (u_psum_ram.u_psum_g1_h1, OpenSTA on the views'
+parasitics). The worst setup path at SS (+5.6 ps) runs between two registers of group 1's
 accumulator and touches no macro.
 
 Open items
 ----------
 
-Sign-off on the layout of run 23 found no miss, and signoff/pending is empty. These checks passed only with
+Sign-off on the layout of run 25 found no miss, and signoff/pending is empty. These checks passed only with
 little margin, in part, or on estimates:
 
-- Hold at FF has +0.9 ps of margin, on the write data of partial-sum macro g0_h1, and that path rests on the
-  macro's typical-only timing view (run 23). The block has been timed alone, with its own clock tree from the
-  clk pin. A chip that times the block flat, with another slew at clk, should check hold inside the block, since
-  this margin leaves no room. No such chip-level timing has been run.
+- Hold at FF has +5.8 ps of margin beyond the 8 ps of hold uncertainty, on a scan path, and +5.9 ps at the
+  write data of partial-sum macro g1_h1, which rests on the macro's typical-only timing view (run 25). The
+  block has been timed alone, with its own clock tree from the clk pin. A chip that times the block flat, with
+  another slew at clk, should check hold inside the block. No such chip-level timing has been run.
 - One mutant of sign-off's mutation run survives (number 14). It reads the partial-sum memory in a tile's first
   block, where the data is not used, and no port shows it. The rule is in the interface specification, and
   tests/psum_read checks it on the RTL with a checker bound into each partial-sum macro. Sign-off's design check
   rejects a bench that reaches inside the design (bench/inside), so the sign-off bench cannot hold that checker.
 - The full four-state check fails on the netlists, because scan_out is unknown after reset and east_data shows
   unknown bits that are X pessimism of the synthesized accumulators. Only the control outputs (west_ready,
-  east_valid, east_type) are required to be known after reset, and they are on the final netlist of run 23.
-  The full check was run in run 14, and run 23 ran only the control-output check.
+  east_valid, east_type) are required to be known after reset, and they are on the final netlist of run 25.
+  The full check was run in run 14, and run 25 ran only the control-output check.
 - DRC ran on 55 of the die's 273 windows, as sign-off chooses by default, and 42,324 markers in 15 rules that
-  stock blocks also break were not judged (run 23).
+  stock blocks also break were not judged (run 25).
 - The macros have typical-only timing views, so every path that touches a macro, and the power and IR figures
   above, are estimates.
 

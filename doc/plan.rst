@@ -270,12 +270,14 @@ Stage                       Slew               Setup             Hold
 ==========================  =================  ================  ================================================
 Clock tree                  12% (282 ps)       0                 10 ps at SS and FF
 Global route                12% (282 ps)       10 ps             10 ps at SS and FF
-Timing ECO, extracted       5%                 5 ps              5 ps
+Timing ECO, extracted       10%                5 ps              5 ps
 ==========================  =================  ================  ================================================
 
 The ECO extracts with the kit's rules, which agreed with sign-off's figures to 0.05 ps in run 11, so its margins
 only cover the few nets that the ECO reroutes. The hold margin covers the step from estimated to extracted wire,
-which left +2.7 ps at FF in run 10.
+which left +2.7 ps at FF in run 10. The hold repair leaves each net that it tries and gives up on estimated
+wire, which can read its hold several picoseconds better than extracted (run 24). So the ECO reads the
+extraction again after the repair and puts a delay cell in front of each endpoint still under 5 ps.
 
 RTL freeze
 ----------

@@ -7,20 +7,26 @@ groups of four lanes each work through one output channel at a time, 32 multiply
 activation window and lane registers placed in 32 bit slices. The block is implemented flat on ASAP7 at 941 ps
 (1.0625 GHz) with eight SRAM macros.
 
-![Final layout of release 1.0 (run 23), with M7 to M9 hidden](runs/images/final_23.png)
+![Final layout of release 1.1 (run 25), with M7 to M9 hidden](runs/images/final_25.png)
 
-**Status: release 1.0, signed off (SIGNOFF PASS).** The release commit is 40db60f, tagged `v1.0`. One
-`make signoff` from a fresh clone of it rebuilt the block from synthesis to GDS and views in 65 minutes, and
+**Status: release 1.1, signed off (SIGNOFF PASS).** The release commit is 1c868e7, tagged `v1.1`. One
+`make signoff` from a fresh clone of it rebuilt the block from synthesis to GDS and views in 71 minutes, and
 `signoff run signoff/dabih_spe.toml --release` on that result gave SIGNOFF PASS, 29 checks passed with the lock
-compared and nothing pending (run 23). The RTL is frozen (the plan, RTL freeze).
+compared and nothing pending (run 25). The RTL is frozen (the plan, RTL freeze).
 
-## Release 1.0
+## Releases
 
-Signed off at 40db60f: the flat block at 941 ps in the `func` and `shift` modes at SS, TT and FF, with every
+| Release | Commit | Run | Verdict | What changed |
+|---|---|---|---|---|
+| 1.1 | 1c868e7 (`v1.1`) | 25 | SIGNOFF PASS, `--release`, 29 passed | the timing ECO adds delay cells where the extraction reads hold under 5 ps after the repair (run 24): FF hold +5.8 ps, was +0.9 |
+| 1.0 | 40db60f (`v1.0`) | 23 | SIGNOFF PASS, `--release`, 29 passed | first release |
+
+Signed off at 1c868e7: the flat block at 941 ps in the `func` and `shift` modes at SS, TT and FF, with every
 check of the `signoff` command passed or not applicable (frozen, antenna, rebuilt, levels and faults have nothing
-to judge in this design), and the project's own scan shift, four-state reset (control outputs) and layout target checks passed in
-that run. The partial-sum read check, which is not part of `make signoff`, passed in `make ci` on a fresh
-clone of 7a80224, whose RTL and bench equal the release's. `signoff/pending` is empty, so no row stays pending.
+to judge in this design), and the project's own scan shift, four-state reset (control outputs) and layout target
+checks passed in that run. The partial-sum read check, which is not part of `make signoff`, passed in `make ci`
+on a fresh clone of 7a80224, whose RTL and bench equal the release's. `signoff/pending` is empty, so no row
+stays pending.
 
 `make signoff` (or `make views` after the layout stages) puts the hand-off views in `build/dabih_spe/views`:
 the abstract `dabih_spe.lef`, the netlist `dabih_spe.v`, the parasitics `dabih_spe.spef`, the timing models
@@ -31,44 +37,45 @@ placed on the chip. The weaknesses below still hold for the release.
 
 ## Targets and results
 
-Layout and bench figures are sign-off's own from the release run (run 23), and the project's scripts on the same
-database. They equal those of runs 19 to 21 exactly. The RTL has not changed since f74c763.
+Layout and bench figures are sign-off's own from the release run of 1.1 (run 25), and the project's scripts on the
+same database. The RTL has not changed since f74c763.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty, func | 941 ps, slack at least 0 | +5.7 ps | run 23, slack | met |
-| Setup in shift, hold in func and shift at SS, TT and FF | slack at least 0 | shift setup +1,838 ps; hold worst +0.9 ps at FF | run 23, slack | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 289.7 ps at SS (limit 320), capacitance 16.6 of 23.0 fF | run 23, electrical | met |
-| A buffer at every switching port | every port | every port | run 23, electrical | met |
-| Clocks, port registers near the mean arrival, clock-pin slew at TT | sign-off's limits | port register skew 45.8 ps (limit 47.05), clock slew 22.4 ps (limit 60) | run 23, clocks | met |
-| Clock insertion and skew at register clock pins | report only | SS 310 to 393 ps (skew 83 ps), TT 223 to 297 ps, FF 176 to 243 ps | scripts/check_layout.py, run 23 | reported |
-| Static IR drop under the assumed bump array | at most 3% per rail | VDD 1.17%, VSS 1.47% | run 23, ir | met |
-| Routing on M1 to M7, no marker, no open or short | none | 0 router markers, 0 opens, 0 shorts, 590.9 mm of wire | run 23, routing | met |
-| DRC, LVS, antennas | clean | pass (DRC on sign-off's sample of windows, stock classes not judged; LVS by tracing, the kit has no deck; the kit has no antenna rules) | run 23 | met |
-| Equivalence, RTL match, structure, crossings | pass | pass (two compare points rest on random cycles) | run 23 | met |
-| Bench on the final netlist | pass | pass, 10 runs | run 23, gatesim | met |
-| Throughput on the workload | at least 0.95 of ideal | 4390 / 4512 = 0.973 | run 23, bench | met |
-| Latency, last quad read to east beat | at most 12 cycles | 9 | run 23, bench | met |
-| Latency spread over channels | 0 | 0 | run 23, bench | met |
-| SLVT share | at most 32% of cells | 20.5% (12,950 of 63,089) | scripts/check_layout.py, run 23 | met |
-| Slice registers inside their slices after routing | all 2,304 | all 2,304 inside | scripts/check_layout.py, run 23 | met |
-| Scan shift through every chain | eight chains | all 8 pass, 820 or 821 flip-flops each | tests/scan/run.sh, run 23 netlist | met |
-| Four-state reset, control outputs | none unknown | pass at a 1-cycle and a 4-cycle reset, RTL and final netlist | tests/fourstate/run.sh, run 23 netlist | met |
-| Power on the workload | report | 47.5 mW, of which 22.1 mW macros at 2.5 and 3 mW each (estimates) | run 23, power | reported |
-| Cells | planned 50,000, limit 100,000 | 56,389 synthesized, 63,089 placed without taps and fill | run 23, size | within limit |
-| Outline, utilization | die area at most 25,547.0 um2, aspect 1.59 to 1.61 | die 202.176 x 126.360 um (25,547.0 um2, 1.600), 47.0% at the floorplan, 53.3% routed | run 23, goals | met |
-| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 10 runs pass, 100% lines and branches, 29/30 and 20/20 | run 23 | met |
-| `make signoff` run time from a clean checkout | about 4 hours | SIGNOFF PASS after 65 min (2 h 8 min in run 21, on another machine) | run 23 | met |
+| Setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty, func | 941 ps, slack at least 0 | +5.6 ps | run 25, slack | met |
+| Setup in shift, hold in func and shift at SS, TT and FF | slack at least 0 | shift setup +1,836 ps; hold worst +5.8 ps at FF | run 25, slack | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 289.8 ps at SS (limit 320), capacitance 16.6 of 23.0 fF | run 25, electrical | met |
+| A buffer at every switching port | every port | every port | run 25, electrical | met |
+| Clocks, port registers near the mean arrival, clock-pin slew at TT | sign-off's limits | port register skew 45.9 ps (limit 47.05), clock slew 22.4 ps (limit 60) | run 25, clocks | met |
+| Clock insertion and skew at register clock pins | report only | SS 310 to 393 ps (skew 83 ps), TT 223 to 297 ps, FF 176 to 243 ps | scripts/check_layout.py, run 25 | reported |
+| Static IR drop under the assumed bump array | at most 3% per rail | VDD 1.17%, VSS 1.47% | run 25, ir | met |
+| Routing on M1 to M7, no marker, no open or short | none | 0 router markers, 0 opens, 0 shorts, 590.9 mm of wire | run 25, routing | met |
+| DRC, LVS, antennas | clean | pass (DRC on sign-off's sample of windows, stock classes not judged; LVS by tracing, the kit has no deck; the kit has no antenna rules) | run 25 | met |
+| Equivalence, RTL match, structure, crossings | pass | pass (two compare points rest on random cycles) | run 25 | met |
+| Bench on the final netlist | pass | pass, 10 runs | run 25, gatesim | met |
+| Throughput on the workload | at least 0.95 of ideal | 4390 / 4512 = 0.973 | run 25, bench | met |
+| Latency, last quad read to east beat | at most 12 cycles | 9 | run 25, bench | met |
+| Latency spread over channels | 0 | 0 | run 25, bench | met |
+| SLVT share | at most 32% of cells | 20.5% (12,950 of 63,091) | scripts/check_layout.py, run 25 | met |
+| Slice registers inside their slices after routing | all 2,304 | all 2,304 inside | scripts/check_layout.py, run 25 | met |
+| Scan shift through every chain | eight chains | all 8 pass, 820 or 821 flip-flops each | tests/scan/run.sh, run 25 netlist | met |
+| Four-state reset, control outputs | none unknown | pass at a 1-cycle and a 4-cycle reset, RTL and final netlist | tests/fourstate/run.sh, run 25 netlist | met |
+| Power on the workload | report | 47.5 mW, of which 22.1 mW macros at 2.5 and 3 mW each (estimates) | run 25, power | reported |
+| Cells | planned 50,000, limit 100,000 | 56,389 synthesized, 63,091 placed without taps and fill | run 25, size | within limit |
+| Outline, utilization | die area at most 25,547.0 um2, aspect 1.59 to 1.61 | die 202.176 x 126.360 um (25,547.0 um2, 1.600), 47.0% at the floorplan, 53.3% routed | run 25, goals | met |
+| Testbench, coverage, mutants | pass, 90%, 85% and 70% | 10 runs pass, 100% lines and branches, 29/30 and 20/20 | run 25 | met |
+| `make signoff` run time from a clean checkout | about 4 hours | SIGNOFF PASS after 71 min (2 h 8 min in run 21, on another machine) | run 25 | met |
 
 How the open items of run 10 were closed is in runs 12 to 19: the top power grid is laid out against the bump
 array, with M5 straps over the macros (run 12); the flow estimates wires with layer capacitance fitted to
 extraction and repairs with the margins derived in the plan (run 13); the detailed route takes 33 minutes
-instead of 4.9 hours (run 16); and the timing ECO changes 208 cells on extracted parasitics (runs 17 to 19).
+instead of 4.9 hours (run 16); and the timing ECO changes 210 cells on extracted parasitics (runs 17 to 19 and
+24).
 
 Known weaknesses:
 
-- Hold at FF has only +0.9 ps of margin, on the write data of partial-sum macro g0_h1, and its timing view is
-  typical only.
+- Hold at FF has +5.8 ps of margin beyond the 8 ps of hold uncertainty (run 25), and the worst hold at a macro
+  pin (+5.9 ps, partial-sum macro g1_h1) rests on its typical-only timing view. Release 1.0 had +0.9 ps.
 - One mutant survives sign-off's mutation run: reading the partial-sum memory in a tile's first block, where the
   data is not used. No port shows it. The rule is in the interface specification, and tests/psum_read checks it
   on the RTL with a checker bound into each partial-sum macro (it fails on that mutation). With the same checker
@@ -78,8 +85,9 @@ Known weaknesses:
 - The four-state bench without `--control-only` fails on the netlists: scan_out is unknown after reset, and
   east_data shows unknown bits that are X pessimism of the synthesized accumulators (runs/14_fourstate_netlist.rst).
   Only the control outputs are required to be known.
-- The timing ECO changed 208 cells, more than the tens that were aimed at, because its slew repair now runs on the
-  global-route estimate with a 10% margin (run 19).
+- The timing ECO changed 210 cells, more than the tens that were aimed at, because its slew repair now runs on the
+  global-route estimate with a 10% margin (run 19). Its second hold step reads an extraction that is out of date
+  for the nets that the slew repair split (run 24), so it can add a delay cell that is not needed.
 - A placement density of 0.56 gave 11.5 ps more setup slack at global routing than the 0.62 used (run 15); it was
   not routed.
 - Icarus Verilog 12 (in /usr/bin) cannot run the kit's clock-gate model; the benches need version 13, first on PATH.
