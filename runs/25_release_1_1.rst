@@ -33,7 +33,8 @@ repeated run 24. The release run took 7 min 49 s::
     SIGNOFF PASS dabih_spe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The report says ``"release": true`` and ``"verdict": "PASS"``, and signoff/pending is empty. A third sign-off
-run with ``--record`` then wrote these figures to runs/signoff.csv.
+run with ``--record`` then wrote these figures to runs/signoff.csv (SIGNOFF PASS, 28 passed, with the record
+written and not compared).
 
 ===========================================  ==================  ==================
 Figure                                       Run 23 (1.0)        Run 25 (1.1)
