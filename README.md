@@ -25,7 +25,7 @@ Signed off at 1c868e7: the flat block at 941 ps in the `func` and `shift` modes 
 check of the `signoff` command passed or not applicable (frozen, antenna, rebuilt, levels and faults have nothing
 to judge in this design), and the project's own scan shift, four-state reset (control outputs) and layout target
 checks passed in that run. The partial-sum read check, which is not part of `make signoff`, passed in `make ci`
-on a fresh clone of 7a80224, whose RTL and bench equal the release's. `signoff/pending` is empty, so no row
+on a fresh clone of a307d14, whose RTL and bench equal the release's. `signoff/pending` is empty, so no row
 stays pending.
 
 `make signoff` (or `make views` after the layout stages) puts the hand-off views in `build/dabih_spe/views`:
@@ -102,8 +102,8 @@ The test command is `make ci`. It runs the reference model's tests, the four-sta
 bad-input test, the partial-sum read check and its bad-input test, `signoff run --only
 lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches is judged there), the flow from
 synthesis through placement repair, `signoff run --early` on the placed database, `scripts/check_floorplan.py`,
-and the layout check's tests on damaged copies of the placed database. `.ci/run` in a fresh clone of 7a80224 with
-an empty HOME passed in 7 minutes 48 seconds. The flow stops
+and the layout check's tests on damaged copies of the placed database. `.ci/run` in a fresh clone of a307d14 with
+an empty HOME passed in 8 minutes 32 seconds. The flow stops
 on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or a supply pin on no net
 (`runs/06_flow_checks.rst`). `.ci/run` installs what it needs and calls it.
 
