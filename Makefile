@@ -25,7 +25,7 @@ OPENROAD_VERSION = $(shell openroad -version)
 SETTINGS = "threads $(THREADS)" "flow $(FLOW_HOME)" "yosys $(YOSYS_VERSION)" "openroad $(OPENROAD_VERSION)"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan slices gpl stitch place ci clean FORCE
+.PHONY: all synth floorplan pdn scan slices gpl stitch place ci clean signoff tools FORCE
 
 all: place
 
@@ -126,13 +126,28 @@ $(BUILD)/3_place.odb: $(HASHES)/place | $(BUILD)/3_stitch.odb
 	$(call run,place,IN_DB=$(BUILD)/3_stitch.odb OUT_DB=$@ $(OPENROAD) flow/repair_place.tcl)
 
 include flow/backend.mk
+include eco/eco.mk
+
+# Whole sign-off
+# Both releases are built before either is judged, and every part runs even when an
+# earlier one fails.
+signoff: tools
+	$(MAKE) gds views macro_views eco_gds eco_views
+	@status=0; \
+	$(MAKE) signoff_release || status=1; \
+	$(MAKE) eco_signoff || status=1; \
+	exit $$status
+
+# Tools and Python modules, checked before any stage runs
+tools:
+	scripts/check_tools.sh
 
 # Continuous integration: the model's tests, the four-state reset simulation, the partial-sum
 # read rule, the function checks with coverage and mutants, the flow through placement
-# repair, early sign-off of the placed database, the floorplan and scan check, and the
-# layout check on damaged copies of the placed database
+# repair, early sign-off of the placed database, the floorplan and scan check, the layout
+# check on damaged copies of the placed database, and the function checks of release 1.2
 ci:
-	python3 -m pytest -q tests --ignore=tests/layout
+	python3 -m pytest -q tests --ignore=tests/layout --ignore=tests/eco1
 	tests/fourstate/run.sh
 	tests/fourstate/test_bad_input.sh
 	tests/psum_read/run.sh
@@ -143,6 +158,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb --out build/signoff_early
 	openroad -python -exit scripts/check_floorplan.py $(BUILD)/3_place.odb $(BUILD)/2_floorplan.odb
 	LAYOUT_DB=$(BUILD)/3_place.odb python3 -m pytest -q tests/layout
+	$(MAKE) eco_ci
 
 clean:
 	rm -rf $(BUILD)

@@ -214,6 +214,101 @@ Second reading
      - LANES is fixed at 4, and the RTL rejects other values. The cell count is reported for LANES = 4 only.
      - synthesis (run records)
 
+Release 1.2
+-----------
+
+Opcode 4 (clear) was worked through the RTL of release 1.1 before the change was written, case by case. Three
+faults of release 1.1 came out of that reading (E1 to E3), and the cases of the change itself are C1 to C8. The
+bench runs ``clear`` and ``boundary`` belong to release 1.2's bench (``tests/cases/eco1``). E1 and E3 were
+also run on the RTL of release 1.1, where they fail as the failing case says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - C = 1, B = 1, a status request directly behind the tile's last activation beat. The packet reads the
+       bits near A + 8, before the last block computes, so bit 5 of its last quad (set near A + 21) is missing,
+       and a clear behind the request erases it unreported. On release 1.1 the bench reads 000010 where
+       100000 is due.
+     - serious
+     - At a boundary a status request waits, like opcodes 1 and 2, until the previous tile's done marker has
+       left.
+     - clear (first stream, with east_ready high and in bursts)
+   * - E2
+     - Status then clear with no tile pending: the clear acts two or three edges after the request wins its
+       slot and the packet, formed at t + 7, is empty. Clear then status then an entry beat with n = 3: the
+       packet shows bit 2 of a beat sent after the request.
+     - serious
+     - At a boundary every beat behind a status request waits in the west port's buffer until the packet
+       has left the east port's slot stages (a term of the slot stages, no new register).
+     - boundary (last stream), clear (status, clear, status for each error class)
+   * - E3
+     - Entry beats of the next tile sent among the last block's activation beats belong to that tile, but
+       the 16th activation beat still declares a boundary, so a clear behind it erases their errors and an
+       opcode 2 changes the list counts of a partly loaded block. On release 1.1 the bench reads C - 1 = 5
+       where 3 is due.
+     - serious
+     - At a tile end the block stays inside a tile while either entry loader holds words of the next block.
+       A surplus beat of a group without lists holds no words, so the interface says that its outcome there
+       depends on the cycle.
+     - boundary (first stream, C = 4, B = 2, with opcodes 2 and 4 behind it)
+   * - E4
+     - Found by the bench of E3: C = 1, two group 0 entry beats directly ahead of the 16th activation beat.
+       The second waits for its loader, the 16th beat moves into the west port's buffer, and the sum beat is
+       loaded 10 cycles after its scheduled read. Release 1.1 behaves the same way.
+     - minor
+     - No change of the design. The interface states the shift to A + 3 under Read schedule.
+     - boundary (C = 1 stream)
+   * - C1
+     - Status then clear at a boundary.
+     - serious
+     - The clear waits until the packet is formed, so the packet shows every error before the clear.
+     - clear (status, clear, status after each error class)
+   * - C2
+     - Clear then status at a boundary.
+     - serious
+     - The request is taken after the clear, so the packet shows only later errors, none if no beat came
+       between them.
+     - clear
+   * - C3
+     - Status inside a tile, clear at the next boundary.
+     - minor
+     - The packet shows the bits of the cycle in which it is formed, and the interface tells the sender to
+       put opcode 3 and opcode 4 after the tile.
+     - clear (tile with all six bits and a status inside it)
+   * - C4
+     - Clear in the first beat after reset.
+     - minor
+     - It acts at once and sets no bit.
+     - clear (mid-run reset)
+   * - C5
+     - Two and three clears behind each other.
+     - minor
+     - Each acts, and the later ones find the bits clear.
+     - clear
+   * - C6
+     - Clear behind a codebook beat that waits at the boundary behind 40 sum beats.
+     - minor
+     - Both wait for the previous tile and act in stream order.
+     - clear
+   * - C7
+     - Clear inside a tile, among entry beats, between blocks and among activation beats.
+     - minor
+     - Dropped, and error bit 0 is set.
+     - clear
+   * - C8
+     - An error in the cycle of a clear.
+     - minor
+     - Cannot occur: the previous tile is idle, no packet is in flight and the clear is the only beat taken.
+       The RTL keeps an error of that cycle set.
+     - reasoning only; no bench case can make both happen
+
 Not changed
 -----------
 

@@ -4,7 +4,8 @@ Dabih-SPE interface
 Dabih-SPE takes a stream of 128-bit beats on its west port (run-length coded weights, activations and
 configuration) and returns 32-bit partial sums, done markers and status packets on its east port. This
 document gives everything that can be seen at the ports, so that the block can be verified from it. The
-internal structure is described in the plan.
+internal structure is described in the plan. It describes release 1.2, which adds opcode 4 (clear); the last
+section lists what differs from release 1.1.
 
 Ports
 -----
@@ -85,7 +86,8 @@ Opcode  Name         Fields
 1       codebook     centroid of code k (signed INT8) in bits 8k+7 to 8k, k from 1 to 15
 2       shape        C - 1 in bits 15 to 8, B - 1 in bits 23 to 16
 3       status       none; the block answers with a status packet
-other   unknown      the beat is dropped and error bit 1 is set
+4       clear        none; clears the six sticky error bits
+other   unknown      0 and 5 to 255: the beat is dropped and error bit 1 is set
 ======  ===========  ==================================================================
 
 C is the number of output channels per tile (1 to 256) and B the number of blocks per tile (1 to 256).
@@ -102,12 +104,24 @@ cycle and so takes a beat every second cycle. The entry beats of block b+1 follo
 block b.
 
 A tile starts with the first entry or activation beat after a tile boundary and ends with the 16th
-activation beat of its block B-1, which is a tile boundary again. Reset leaves the block at a tile boundary.
+activation beat of its block B-1. That beat is a tile boundary again, unless the next tile has already
+started. Entry beats sent among the 16 activation beats of a block belong to the next block (see Stream
+errors), so entry beats sent among those of block B-1 start the next tile, and the two tiles then have no
+boundary between them. Reset leaves the block at a tile boundary.
 
-Status requests (opcode 3) may come anywhere in the stream. Codebook and shape beats (opcodes 1 and 2)
-belong at a tile boundary. There they wait, with west_ready low, until the previous tile's done marker has
-left on the east port, and then take effect for the next tile. Inside a tile they are dropped and error bit 0
-is set, because holding them would block the rest of the tile behind them.
+The block tells the two cases apart by its entry loaders. After the 16th activation beat of block B-1 it is
+at a boundary only if neither loader still holds a word of such a beat, written to its bank or still being
+parsed. A group without lists (group 1 when C = 1) writes no words, so one of its surplus beats keeps the tile
+open only during the two cycles in which it is parsed. Whether such a beat among the last activation beats
+starts the next tile therefore depends on the cycle, and a sender must not rely on it.
+
+Status requests (opcode 3) may come anywhere in the stream. Codebook, shape and clear beats (opcodes 1, 2
+and 4) belong at a tile boundary. There they wait in the west port's buffer, which then fills and holds
+west_ready low, until the previous tile's done marker has left on the east port and no earlier status packet
+is waiting or in flight (see Status packets). Then a
+codebook or shape takes effect for the next tile, and a clear clears the error bits at once. Inside a tile
+these beats are dropped and error bit 0 is set, because holding them would block the rest of the tile behind
+them.
 
 Computation
 -----------
@@ -161,20 +175,59 @@ Status packets
 
 A status request is answered through the lowest-priority east slot, so a status packet can appear between
 any two other east beats, but it never changes the order of the others. One status packet can wait at a time.
-A second request waits at the west port until the first request has won its slot. The packet is formed seven
-cycles after its request wins the slot, and shows the sticky error bits and the shape of that cycle. Every error caused by a tile is
-recorded by the time that tile's done marker has left.
+The packet is formed seven cycles after its request wins the slot, and shows the sticky error bits and the
+shape of that cycle. Every error caused by a tile is recorded by the time that tile's done marker has left.
+
+Inside a tile, a request is taken as soon as no earlier packet waits for its slot, and a second request waits
+at the west port until the first has won its slot. The packet shows every error recorded before its request
+was taken, and may show any error recorded up to the cycle in which it is formed. Those can be errors of a
+later tile only if that tile started without a boundary.
+
+At a tile boundary, a request waits in the west port's buffer, like a codebook beat, until the previous
+tile's done marker has left and no earlier packet is waiting or in flight. Every beat behind it, an unknown
+opcode too, then waits in the buffer until the packet has been formed. A status packet requested at a boundary therefore shows exactly the errors
+of every earlier tile and of the configuration beats ahead of the request, and the shape in effect.
+
+Status and clear
+~~~~~~~~~~~~~~~~
+
+A clear acts only at a tile boundary, once the previous tile's done marker has left and no status packet is
+waiting or in flight. It removes the errors of every earlier tile and none of the next one. The outcomes where
+a clear meets a status request or an error are fixed as follows.
+
+==============================================  ===========================================================
+Sequence                                        Outcome
+==============================================  ===========================================================
+status, then clear, at a boundary               the clear waits until the packet is formed, so the packet
+                                                shows every error recorded before the clear
+clear, then status, at a boundary               the packet shows only errors recorded after the clear, so
+                                                none if no beat came between them
+status inside a tile, clear at the next         the packet shows the bits of the cycle in which it is
+boundary                                        formed, and errors that the tile records later are
+                                                cleared without being reported
+clear in the first beat after reset             acts at once and sets no error bit
+two clears behind each other                    both act; the second finds the bits clear
+clear behind a codebook or shape beat waiting   both wait for the previous tile and then act in stream
+at the boundary                                 order
+clear inside a tile                             dropped, and error bit 0 is set
+error in the cycle of a clear                   cannot occur: at that cycle the previous tile is idle, no
+                                                packet is in flight and the clear itself is the only beat
+                                                taken, so no unit can record an error
+==============================================  ===========================================================
+
+To read every error of a tile and then clear, the sender puts opcode 3 and then opcode 4 after the tile's last
+activation beat.
 
 Error bits
 ~~~~~~~~~~
 
-The error bits are sticky. They are read by opcode 3 and cleared only by reset.
+The error bits are sticky. They are read by opcode 3 and cleared by opcode 4 and by reset.
 
 ===  ===================  =====================================================================
 Bit  Name                 Set when
 ===  ===================  =====================================================================
-0    config_in_tile       an opcode 1 or 2 arrives inside a tile (the beat is dropped)
-1    unknown_opcode       a configuration beat has an opcode other than 1, 2 or 3
+0    config_in_tile       an opcode 1, 2 or 4 arrives inside a tile (the beat is dropped)
+1    unknown_opcode       a configuration beat has an opcode of 0 or 5 to 255
 2    malformed_length     a length quad holds an n that is not a multiple of 4 in 4 to 64
 3    list_count           a group's lists end early or have surplus words (see below)
 4    bank_overflow        a group's lists for one block take more than 256 words
@@ -213,6 +266,12 @@ Let A be the edge at which the 16th activation beat of a block moves on the west
 first quad of the block at edge A + 2. Each group then reads one quad per cycle, channel after channel:
 a list of n entries (after forcing) takes n/4 reads and a missing list takes one read. A group with no
 channels (group 1 when C = 1) reads nothing.
+
+Entry beats sent among a block's activation beats can shift this schedule by one cycle. A group's loader
+takes a beat only every second cycle, so an entry beat that follows one of its own group directly waits one
+cycle in the west port's buffer, and west_ready drops behind it. If the 16th activation beat moves into the
+buffer during that wait, it is taken one cycle after it moves, and the reads start at A + 3. Release 1.1
+behaves the same way.
 
 In the last block of a tile, the quad that holds a channel's last four entries needs an east slot. A group
 asks for it two cycles after the read. If it does not get it, the group reads the same quad again three cycles
@@ -271,3 +330,25 @@ Scan
 In scan shift (scan_en high) every flip-flop is on one of eight chains from scan_in[i] to scan_out[i]. ASAP7's
 scan flip-flop has an inverting output, so a chain may invert. In functional mode scan_en must be low, and
 scan_out carries no meaning. The chains are inserted in the layout, so in the RTL scan_out is driven low.
+
+Changes from release 1.1
+------------------------
+
+================================================  =============================================================
+Release 1.1                                       Release 1.2
+================================================  =============================================================
+opcode 4 is unknown and sets error bit 1          opcode 4 clears the error bits at a tile boundary and is
+                                                  dropped with error bit 0 inside a tile
+a status request at a boundary is taken at once,  it waits until the previous tile's done marker has left, so
+so its packet can miss the errors of the          the packet shows every error of that tile
+previous tile's last block
+the beats behind a status request are taken at    at a boundary they wait until the packet is formed, so the
+once, so the packet can show their errors         packet shows none of their errors
+the 16th activation beat of a tile's last block   entry beats among those activation beats start the next
+is always a boundary, so an opcode 1 or 2         tile, so an opcode 1, 2 or 4 behind them is dropped with
+behind entry beats sent among the activation      error bit 0
+beats takes effect with the next block partly
+loaded
+================================================  =============================================================
+
+Ports, formats, the read schedule, the latency and the throughput are as in release 1.1.

@@ -299,3 +299,37 @@ Core        195.264      122.040       23,830.0
 
 The die is 1.600:1, with 3.456 um of margin west and east and 2.160 um north and south. Core and die edges
 lie on the placement grid (0.054 um sites, 0.270 um rows).
+
+Release 1.2
+-----------
+
+Release 1.2 adds opcode 4, which clears the sticky error bits at a tile boundary, and the three boundary fixes
+of the design review (E1 to E3). The interface specification gives the outcomes. The change is made as an ECO
+on the routed database of release 1.1, so the RTL, bench and model of release 1.1 stay as they are, and
+``eco/release_1_2.patch`` holds the changes that make applies to a copy in ``build/eco1/source``.
+
+The RTL change needs no new register. Three terms carry it:
+
+====================  ===========  ====================================================================
+Signal                Unit         Function
+====================  ===========  ====================================================================
+status_in_flight      east port    a status packet is in one of the six slot stages
+holding               entry loader the loader holds a word of the next block, written or being parsed
+boundary_hold         west port    outside a tile while a status packet is waiting or in flight
+====================  ===========  ====================================================================
+
+At a boundary, boundary_hold keeps every beat at the head of the west port, and a status request or a
+configuration beat needs the previous tile idle and no status packet waiting or in flight. Opcode 4 decodes as
+a setting beat like opcodes 1 and 2, and its write clears the error bits, with an error of the same cycle kept.
+At a tile end the tile stays open while either loader holds words.
+
+The ECO synthesises the patched RTL with the release's script. Both netlists are then simulated on the same
+random register states, and each net of the routed database whose function differs from every net of the new
+netlist is a candidate for a change. A greedy search picks the nets whose new function fixes the most
+registers, in the start database, with no other register broken. Each such net then either keeps its old gates
+and gets one gate behind the late select (the hold of a boundary beat, whose slot stages lie across the die in
+the east port), or takes a copy of the new netlist's gates down to nets that the database already has. Random
+states rarely reach wide decodes, so each round checks the patch on fresh states and adds those on which it
+fails, until it holds. The new cells are placed beside the pins that they drive with every other cell locked,
+sized and buffered with every cell and net of the start database untouchable, and routed incrementally, and
+the final stage places fill again.

@@ -5,7 +5,7 @@ PYTHON_EXE ?= python3
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 
-.PHONY: cts grt route eco final gds views macro_views signoff
+.PHONY: cts grt route eco final gds views macro_views signoff_release
 
 # Stage inputs
 cts_inputs = $(HASHES)/place flow/cts.tcl flow/common.tcl $(SDC_FILE)
@@ -101,12 +101,12 @@ $(BUILD)/macros/%.lib: flow/macro_timing_view.py
 	@mkdir -p $(dir $@)
 	$(PYTHON_EXE) flow/macro_timing_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
 
-# Whole sign-off
+# Sign-off of release 1.1
 # The command judges the routed block in both modes, and our own scripts cover the scan
 # chains, the four-state reset, the slices, the Vt share and the clock figures, each
 # also run once on damaged inputs that it must reject. Every part runs even when an
 # earlier one fails, and any failure fails the target.
-signoff: gds views macro_views
+signoff_release: gds views macro_views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	tests/scan/run.sh $(VIEWS)/$(DESIGN).v $(REPORTS_DIR)/scan_chains.tsv || status=1; \

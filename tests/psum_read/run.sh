@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Bench runs on the RTL with the partial-sum read check that the bench binds into each register-file macro
-# Usage: tests/psum_read/run.sh [RTL_DIR]
+# Usage: [DESIGN_JSON=FILE] tests/psum_read/run.sh [RTL_DIR]
 set -euo pipefail
 
 fail() {
@@ -22,15 +22,16 @@ for tool in verilator python3 timeout make; do
 done
 
 # Sources and runs
-[ -f design.json ] || fail "design.json is missing"
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t macros < <(python3 -c 'import json; print("\n".join(f"macros/{m}.v" for m in json.load(open("design.json"))["macros"]))')
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-timescale=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-seconds=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["seconds"])')
+export DESIGN_JSON="${DESIGN_JSON:-design.json}"
+[ -f "$DESIGN_JSON" ] || fail "$DESIGN_JSON is missing"
+mapfile -t sources < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ["DESIGN_JSON"]))["files"]))')
+mapfile -t macros < <(python3 -c 'import json, os; print("\n".join(f"macros/{m}.v" for m in json.load(open(os.environ["DESIGN_JSON"]))["macros"]))')
+mapfile -t bench < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ["DESIGN_JSON"]))["bench"]["files"]))')
+mapfile -t runs < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ["DESIGN_JSON"]))["bench"]["plusargs"]))')
+top=$(python3 -c 'import json, os; print(json.load(open(os.environ["DESIGN_JSON"]))["bench"]["top"])')
+timescale=$(python3 -c 'import json, os; print(json.load(open(os.environ["DESIGN_JSON"]))["bench"]["timescale"])')
+period=$(python3 -c 'import json, os; print(json.load(open(os.environ["DESIGN_JSON"]))["clocks"][0]["period_ns"])')
+seconds=$(python3 -c 'import json, os; print(json.load(open(os.environ["DESIGN_JSON"]))["bench"]["seconds"])')
 [ ${#sources[@]} -gt 0 ] && [ ${#runs[@]} -gt 0 ] || fail "design.json lists no files or no runs"
 if [ -n "$rtl_dir" ]; then
     for index in "${!sources[@]}"; do

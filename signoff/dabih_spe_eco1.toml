@@ -1,0 +1,114 @@
+# Sign-off configuration of release 1.2, the opcode 4 ECO on the routed database of release 1.1
+# The design is the patched copy that make writes from eco/release_1_2.patch, and the
+# synthesised netlist is that copy's, so that equivalence compares the new function.
+include = "signoff/dabih_spe.limits.toml"
+design = "build/eco1/source/design.json"
+patience = 4
+
+[files]
+synth = "build/eco1/synth/dabih_spe.v"
+odb = "build/eco1/8_final.odb"
+gds = "build/eco1/8_final.gds"
+
+# The layout of release 1.1 is the start. Only the gates that the patch replaces may leave.
+[frozen]
+start = "build/dabih_spe/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.2 changes the function by a patch of gates on the routed database of release 1.1"
+
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dabih_spe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dabih_spe.shift.sdc"]
+
+# Entry banks and partial-sum register files, with models of our own
+# Their timing views are the kit's without power (flow/macro_timing_view.py, made by
+# 'make macro_views'), so that power and IR carry exactly the macro power that the
+# specification assumes.
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+lib = "build/dabih_spe/macros/fakeram_256x64.lib"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+lib = "build/dabih_spe/macros/fakeregfile_128x64.lib"
+
+# Scan chains are stitched in the layout, so only functional mode is compared with the RTL
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped and chained after synthesis"
+
+[power]
+workload = "test=workload"
+mode = "func"
+
+# Feed points under an assumed bump array of 50 um pitch for each rail (the plan,
+# Power grid), written by scripts/bump_sources.py from the power grid stage's database
+sources.VDD = [
+    ["M9", 31.088, 32.180], ["M9", 31.088, 38.180], ["M9", 31.088, 44.180],
+    ["M9", 21.088, 32.180], ["M9", 21.088, 38.180], ["M9", 21.088, 44.180],
+    ["M9", 31.088, 82.180], ["M9", 31.088, 88.180], ["M9", 31.088, 94.180],
+    ["M9", 21.088, 82.180], ["M9", 21.088, 88.180], ["M9", 21.088, 94.180],
+    ["M9", 81.088, 32.180], ["M9", 81.088, 38.180], ["M9", 81.088, 44.180],
+    ["M9", 71.088, 32.180], ["M9", 71.088, 38.180], ["M9", 71.088, 44.180],
+    ["M9", 81.088, 82.180], ["M9", 81.088, 88.180], ["M9", 81.088, 94.180],
+    ["M9", 71.088, 82.180], ["M9", 71.088, 88.180], ["M9", 71.088, 94.180],
+    ["M9", 131.088, 32.180], ["M9", 131.088, 38.180], ["M9", 131.088, 44.180],
+    ["M9", 121.088, 32.180], ["M9", 121.088, 38.180], ["M9", 121.088, 44.180],
+    ["M9", 131.088, 82.180], ["M9", 131.088, 88.180], ["M9", 131.088, 94.180],
+    ["M9", 121.088, 82.180], ["M9", 121.088, 88.180], ["M9", 121.088, 94.180],
+    ["M9", 181.088, 32.180], ["M9", 181.088, 38.180], ["M9", 181.088, 44.180],
+    ["M9", 171.088, 32.180], ["M9", 171.088, 38.180], ["M9", 171.088, 44.180],
+    ["M9", 181.088, 82.180], ["M9", 181.088, 88.180], ["M9", 181.088, 94.180],
+    ["M9", 171.088, 82.180], ["M9", 171.088, 88.180], ["M9", 171.088, 94.180],
+]
+sources.VSS = [
+    ["M9", 6.088, 7.180], ["M9", 6.088, 13.180], ["M9", 6.088, 19.180],
+    ["M9", 6.088, 57.180], ["M9", 6.088, 63.180], ["M9", 6.088, 69.180],
+    ["M9", 6.088, 107.180], ["M9", 6.088, 113.180], ["M9", 6.088, 119.180],
+    ["M9", 56.088, 7.180], ["M9", 56.088, 13.180], ["M9", 56.088, 19.180],
+    ["M9", 46.088, 7.180], ["M9", 46.088, 13.180], ["M9", 46.088, 19.180],
+    ["M9", 56.088, 57.180], ["M9", 56.088, 63.180], ["M9", 56.088, 69.180],
+    ["M9", 46.088, 57.180], ["M9", 46.088, 63.180], ["M9", 46.088, 69.180],
+    ["M9", 56.088, 107.180], ["M9", 56.088, 113.180], ["M9", 56.088, 119.180],
+    ["M9", 46.088, 107.180], ["M9", 46.088, 113.180], ["M9", 46.088, 119.180],
+    ["M9", 106.088, 7.180], ["M9", 106.088, 13.180], ["M9", 106.088, 19.180],
+    ["M9", 96.088, 7.180], ["M9", 96.088, 13.180], ["M9", 96.088, 19.180],
+    ["M9", 106.088, 57.180], ["M9", 106.088, 63.180], ["M9", 106.088, 69.180],
+    ["M9", 96.088, 57.180], ["M9", 96.088, 63.180], ["M9", 96.088, 69.180],
+    ["M9", 106.088, 107.180], ["M9", 106.088, 113.180], ["M9", 106.088, 119.180],
+    ["M9", 96.088, 107.180], ["M9", 96.088, 113.180], ["M9", 96.088, 119.180],
+    ["M9", 156.088, 7.180], ["M9", 156.088, 13.180], ["M9", 156.088, 19.180],
+    ["M9", 146.088, 7.180], ["M9", 146.088, 13.180], ["M9", 146.088, 19.180],
+    ["M9", 156.088, 57.180], ["M9", 156.088, 63.180], ["M9", 156.088, 69.180],
+    ["M9", 146.088, 57.180], ["M9", 146.088, 63.180], ["M9", 146.088, 69.180],
+    ["M9", 156.088, 107.180], ["M9", 156.088, 113.180], ["M9", 156.088, 119.180],
+    ["M9", 146.088, 107.180], ["M9", 146.088, 113.180], ["M9", 146.088, 119.180],
+    ["M9", 196.088, 7.180], ["M9", 196.088, 13.180], ["M9", 196.088, 19.180],
+    ["M9", 196.088, 57.180], ["M9", 196.088, 63.180], ["M9", 196.088, 69.180],
+    ["M9", 196.088, 107.180], ["M9", 196.088, 113.180], ["M9", 196.088, 119.180],
+]
+
