@@ -406,7 +406,7 @@ def failing_points(old, new, old_signature, new_signature):
 def rectify(old, new, old_signature, new_signature, log):
     """Chooses nets of the start database and the new nets whose function each takes.
 
-    Greedy: the bad net that fixes the most failing points with no passing point broken
+    Greedy: the bad net that fixes the most failing points, less twice those it breaks,
     goes first, with the new net nearest in function."""
     failing = set(failing_points(old, new, old_signature, new_signature))
     log("failing points: %d" % len(failing))
@@ -455,12 +455,13 @@ def rectify(old, new, old_signature, new_signature, log):
                             fixed += 1
                         elif key not in failing and not good and not (key[0] == "port" and key[1].startswith("scan_out")):
                             broken += 1
-                    if fixed and not broken and (best is None or fixed > best[0]):
-                        best = (fixed, net, candidate, inverted, trial)
+                    gain = fixed - 2 * broken
+                    if gain > 0 and (best is None or gain > best[0]):
+                        best = (gain, net, candidate, inverted, trial)
         if best is None:
             raise RuntimeError("no single net fixes any of %d failing points: %s" % (len(failing), sorted(failing)[:10]))
-        fixed, net, candidate, inverted, trial = best
-        log("net %s takes %s%s: %d points fixed" % (net, "not " if inverted else "", candidate, fixed))
+        gain, net, candidate, inverted, trial = best
+        log("net %s takes %s%s: %d points gained" % (net, "not " if inverted else "", candidate, gain))
         chosen.append((net, candidate, inverted))
         forced[net] = trial[net]
         old_signature.clear()
@@ -490,6 +491,18 @@ class Patch:
             self.reuse.setdefault(word, net)
         self.select = select
         self.chosen = chosen
+        self.local_cells = set()
+        self.reuse_free = {}
+        for net, word in old_signature.items():
+            if net in old.free and net not in blocked:
+                self.reuse_free.setdefault(word, net)
+        self.late = set()
+        if select:
+            # Nets that depend on the late select's registers are not used for y and z.
+            late_registers = [net for net, (kind, key, _) in new.free.items()
+                              if kind == "reg" and key.startswith("u_east_port.")]
+            self.late = fanout_order(new, late_registers)[1]
+            self.net(select[0], local=True)
         self.original = {}
         if select:
             # The old gates of a changed net read the new values of the changed nets ahead of
@@ -544,7 +557,8 @@ class Patch:
     def candidates(self):
         if not hasattr(self, "_candidates"):
             cone = fanin(self.new, [candidate for _, candidate, _ in self.chosen])
-            names = sorted(n for n in cone if n in self.new.driver and self.new.cells[self.new.driver[n][0]].kind == "logic")
+            names = sorted(n for n in cone if n in self.new.driver and self.new.cells[self.new.driver[n][0]].kind == "logic"
+                           and n not in self.late)
             self._candidates = [(n, self.new_signature[n]) for n in names if n in self.new_signature]
         return self._candidates
 
@@ -638,15 +652,17 @@ class Patch:
             self.inverted[source] = output
         return self.inverted[source]
 
-    def net(self, name):
-        """The net that carries the function of a net of the new netlist."""
+    def net(self, name, local=False):
+        """The net that carries the function of a net of the new netlist. A local copy reuses
+        only register outputs and ports, so that its gates can sit beside those registers."""
         if name in self.nets:
             return self.nets[name]
         word = self.new_signature[name]
-        if word in self.reuse:
-            result = ("old", self.reuse[word])
-        elif (~word & MASK) in self.reuse:
-            result = self.inverter(("old", self.reuse[~word & MASK]))
+        reuse = self.reuse_free if local else self.reuse
+        if word in reuse:
+            result = ("old", reuse[word])
+        elif (~word & MASK) in reuse:
+            result = self.inverter(("old", reuse[~word & MASK]))
         else:
             cell_name, pin = self.new.driver[name]
             cell = self.new.cells[cell_name]
@@ -658,11 +674,13 @@ class Patch:
             for input_pin, input_net in cell.pins.items():
                 if input_pin in self.new.library.outputs(cell.master):
                     continue
-                pins[input_pin] = self.net(input_net)
+                pins[input_pin] = self.net(input_net, local)
             for output in self.new.library.outputs(cell.master):
                 if cell.pins.get(output):
                     pins[output] = ("patch", cell.pins[output])
                     self.nets[cell.pins[output]] = ("patch", cell.pins[output])
+            if local:
+                self.local_cells.add(len(self.cells))
             self.cells.append((cell.master, pins))
         self.nets[name] = result
         return result
@@ -688,7 +706,8 @@ def apply_patch(block, patch, log, prefix="eco1"):
         master = db.findMaster(master_name)
         if master is None:
             raise RuntimeError("no master %s" % master_name)
-        inst = odb.dbInst_create(block, master, "%s_cell_%d" % (prefix, index))
+        kind = "select" if index in patch.local_cells else "cell"
+        inst = odb.dbInst_create(block, master, "%s_%s_%d" % (prefix, kind, index))
         for pin, reference in pins.items():
             inst.findITerm(pin).connect(db_net(reference))
         added.append(inst)
@@ -792,11 +811,16 @@ def place_near_pins(block, added):
         for inst in added:
             xs = []
             ys = []
+            inputs_only = "_select_" in inst.getName()
             for iterm in inst.getITerms():
                 net = iterm.getNet()
                 if net is None or net.getSigType() in ("POWER", "GROUND"):
                     continue
+                if inputs_only and iterm.isOutputSignal():
+                    continue
                 for other in net.getITerms():
+                    if inputs_only and not other.isOutputSignal():
+                        continue
                     other_inst = other.getInst()
                     if other_inst.getName() == inst.getName():
                         continue

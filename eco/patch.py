@@ -24,6 +24,9 @@ tech = Tech()
 design = Design(tech)
 tcl = design.evalTclString
 tcl("source flow/common.tcl")
+tcl("set_propagated_clock [all_clocks]")
+tcl("set ::clock_tree_built 1")
+tcl("read_sdc $::env(SDC_FILE)")
 block = tech.getDB().getChip().getBlock()
 
 # Libraries as synthesis read them
@@ -75,7 +78,7 @@ def late_select(values, new_signature):
 # Rounds of random states
 # Random states rarely reach a wide decode such as a status request at a boundary, so a net of
 # the database can look equal to a new one when it is not. Each round checks the patch on fresh
-# states, and the states on which it fails join the next round's, until it holds on two fresh sets.
+# states, and the states on which it fails join the next round's, until it holds on four fresh sets.
 values = patching.stimulus(keys, seed=1)
 width = patching.PATTERNS
 for round_number in range(12):
@@ -89,9 +92,9 @@ for round_number in range(12):
     log("round %d on %d states: %d nets changed, %d cells" % (round_number, width, len(chosen), len(patch.cells)))
 
     differences = 0
-    for check_number in range(2):
+    for check_number in range(4):
         patching.MASK = (1 << patching.PATTERNS) - 1
-        fresh = patching.stimulus(keys, seed=100 + 2 * round_number + check_number)
+        fresh = patching.stimulus(keys, seed=100 + 4 * round_number + check_number)
         old_fresh = patching.simulate(old, fresh, old.topological)
         new_fresh = patching.simulate(new, fresh, new.topological)
         forced = patching.simulate_patch(patch, library, old_fresh, new_fresh)
@@ -114,7 +117,7 @@ for round_number in range(12):
             values[key] |= (word >> bit & 1) << (width + index)
     width += len(positions)
 else:
-    raise RuntimeError("the patch did not hold on two fresh sets of states in twelve rounds")
+    raise RuntimeError("the patch did not hold on four fresh sets of states in twelve rounds")
 patching.MASK = (1 << width) - 1
 log("patch: %d nets changed, %d cells" % (len(chosen), len(patch.cells)))
 for master, pins in patch.cells:
@@ -150,9 +153,6 @@ if failing:
     tcl("write_db %s/failed_patch.odb" % reports)
     raise RuntimeError("patch check failed: %s" % failing[:10])
 
-if os.environ.get("PATCH_ONLY"):
-    sys.exit(0)
-
 # Placement
 # Only the new cells move: every other cell is locked around legalisation.
 patching.place_near_pins(block, added)
@@ -186,6 +186,7 @@ tcl("report_worst_slack -max")
 tcl("repair_design -slew_margin 10 -cap_margin 5")
 tcl("repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning")
 tcl("report_worst_slack -max")
+tcl("report_checks -path_delay max -fields {fanout cap slew} -digits 1 > %s/patch_placed_timing.txt" % reports)
 for net in old_nets:
     net.setDoNotTouch(False)
 for inst in locked:

@@ -95,8 +95,12 @@ Known weaknesses:
 
 ## Using the repository
 
-Tools: the installed `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD, Verilator,
-Icarus Verilog 13, KLayout and Python 3 with pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+Tools: the installed `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD with its
+Python, Verilator, Icarus Verilog 13 (`iverilog` and `vvp`), GNU patch, KLayout's Python module in `$PYTHON_EXE`
+and Python 3 with pytest. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. `make signoff` runs
+`scripts/check_tools.sh` first and stops within seconds if one of them is missing. On a machine that lacks
+pytest, `python3 -m pip install pytest` adds it, and `apt-get install patch` adds GNU patch; the other tools
+come with the EDA installation, and `$PYTHON_EXE` must name a Python that can `import klayout.db`.
 
 The test command is `make ci`. It runs the reference model's tests, the four-state reset simulation and its
 bad-input test, the partial-sum read check and its bad-input test, `signoff run --only
