@@ -14,6 +14,31 @@ Every table names the run that made its figures. Release 1.0 (run 23) differs on
 left it with +0.9 ps of hold at FF where release 1.1 has +5.8 ps.
 Figures of the RTL bench (latency, throughput) do not depend on the layout.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one change of function, which the interface specification gives under
+Configuration beats, Status packets and Changes from release 1.1: opcode 4 clears the sticky error bits at a
+tile boundary, and at a boundary a status request, a codebook, shape or clear beat, and every beat behind a
+status request wait until the previous tile's done marker and any earlier status packet have left. Firmware
+that reads the error bits between layers sends opcode 3 and then opcode 4 after a tile's last activation beat;
+the packet then shows every error of the tiles before it, and the clear removes exactly those.
+
+The change is an engineering change order on the routed database of release 1.1. The pins, their order, the
+outline, the power grid, the clock tree and the place of every cell of release 1.1 stay as they are, and the
+patch adds no register, so the floorplan, pins, power grid, clock, reset, scan order and packet sections below
+hold for both releases. The views of release 1.2 have the same names as those of 1.1 and are written to
+``build/eco1/views``; its layout is ``build/eco1/8_final.gds``, and its scan order,
+``build/eco1/reports/scan_chains.tsv``, is release 1.1's. The tables below give release 1.1's figures.
+
+Release 1.1 and entry beats among the last activation beats. In release 1.1 the 16th activation beat of a
+tile's last block is always a tile boundary, even when entry beats of the next tile were sent among that block's
+activation beats. A codebook or shape beat sent behind it then takes effect at once, with the next tile's first
+block partly loaded, and a shape beat changes the list counts of that block (design review E3). A sender that
+drives release 1.1 must send the next tile's entry beats, and any codebook or shape beat, only after the last
+activation beat of a tile. Release 1.2 keeps the tile open in that case and drops the configuration beat with
+error bit 0.
+
 Hand-off views
 --------------
 

@@ -325,8 +325,10 @@ At a tile end the tile stays open while either loader holds words.
 
 The ECO synthesises the patched RTL with the release's script. Both netlists are then simulated on the same
 random register states, and each net of the routed database whose function differs from every net of the new
-netlist is a candidate for a change. A greedy search picks the nets whose new function fixes the most
-registers, in the start database, with no other register broken. Each such net then either keeps its old gates
+netlist is a candidate for a change. A greedy search picks, one at a time, the net of the start database
+whose new function fixes the most failing registers and ports, less twice those that it breaks; a later
+choice must mend what an earlier one broke, since the patch is accepted only when no register or port
+differs. Each such net then either keeps its old gates
 and gets one gate behind the late select (the hold of a boundary beat, whose slot stages lie across the die in
 the east port), or takes a copy of the new netlist's gates down to nets that the database already has. Random
 states rarely reach wide decodes, so each round checks the patch on fresh states and adds those on which it

@@ -34,21 +34,25 @@ $(ECO_HASHES)/eco_final: $(ECO_HASHES)/eco_repair
 $(ECO_HASHES)/eco_gds: $(ECO_HASHES)/eco_final
 $(ECO_HASHES)/eco_views: $(ECO_HASHES)/eco_final
 
-# The release's stage macro writes the ECO's logs and reports in the ECO's folder.
+# The release's stage macro writes the ECO's logs and reports in the ECO's folder. The tools
+# read REPORTS_DIR from the environment, so each ECO command sets it ($(eco_env)); a
+# target-specific export would also reach release 1.1's stages when one of them is remade as
+# a prerequisite of the ECO.
 $(ECO)/% $(ECO_VIEWS)/%: private LOGS = $(ECO_LOGS)
-$(ECO)/% $(ECO_VIEWS)/%: export REPORTS_DIR = $(ECO)/reports
+$(ECO)/% $(ECO_VIEWS)/%: private REPORTS_DIR = $(ECO)/reports
+eco_env = export REPORTS_DIR=$(ECO)/reports &&
 
 # Patched sources
 eco_source: $(ECO_SOURCE)/design.json
 
 $(ECO_SOURCE)/design.json: $(ECO_HASHES)/eco_source
-	$(call run,eco_source,eco/source.sh $(ECO_PATCH_FILE) $(ECO_SOURCE))
+	$(call run,eco_source,$(eco_env) eco/source.sh $(ECO_PATCH_FILE) $(ECO_SOURCE))
 
 # Synthesis of the patched RTL, with the release's script
 eco_synth: $(ECO_NETLIST)
 
 $(ECO_NETLIST): $(ECO_HASHES)/eco_synth | $(ECO_SOURCE)/design.json
-	$(call run,eco_synth,RTL_FILES="$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv))" NETLIST=$@ \
+	$(call run,eco_synth,$(eco_env) RTL_FILES="$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv))" NETLIST=$@ \
 		yosys -c flow/synth.tcl)
 	@head -n 13 $(ECO)/reports/synth_stat.txt
 
@@ -59,7 +63,7 @@ eco_patch: $(ECO)/7_patch.odb
 $(ECO_HASHES)/eco_patch $(ECO)/7_patch.odb: private THREADS = 8
 
 $(ECO)/7_patch.odb: $(ECO_HASHES)/eco_patch | $(ECO_NETLIST) $(BUILD)/6_final.odb
-	$(call run,eco_patch,PYTHONHASHSEED=0 THREADS=8 IN_DB=$(BUILD)/6_final.odb NEW_NETLIST=$(ECO_NETLIST) OUT_DB=$@ \
+	$(call run,eco_patch,$(eco_env) PYTHONHASHSEED=0 THREADS=8 IN_DB=$(BUILD)/6_final.odb NEW_NETLIST=$(ECO_NETLIST) OUT_DB=$@ \
 		openroad -python -exit -no_init -threads 8 eco/patch.py)
 	@grep -E '^(patch|cells|nets|points)' $(ECO)/reports/patch.log
 
@@ -69,26 +73,28 @@ eco_repair: $(ECO)/7_repair.odb
 $(ECO_HASHES)/eco_repair $(ECO)/7_repair.odb: private THREADS = 8
 
 $(ECO)/7_repair.odb: $(ECO_HASHES)/eco_repair | $(ECO)/7_patch.odb
-	$(call run,eco_repair,THREADS=8 IN_DB=$(ECO)/7_patch.odb SPEF=$(ECO)/reports/patch.spef \
+	$(call run,eco_repair,$(eco_env) THREADS=8 IN_DB=$(ECO)/7_patch.odb SPEF=$(ECO)/reports/patch.spef \
 		openroad -exit -no_init -threads 8 flow/extract.tcl && \
 		THREADS=8 CORNERS="SS FF" IN_DB=$(ECO)/7_patch.odb OUT_DB=$@ SPEF=$(ECO)/reports/patch.spef \
 		openroad -exit -no_init -threads 8 eco/repair.tcl)
 
 # Fill and the final database, with the release's script, and the layout picture
 # The release's script also draws the routed picture (reports/final.png); the README shows the
-# placement picture with the macros named (reports/layout.png).
+# placement picture with the macros named (reports/layout.png). The scan order is release 1.1's, as
+# the patch adds no register, and is copied beside the ECO's reports for the hand-off.
 eco_final: $(ECO)/8_final.odb
 
 $(ECO)/8_final.odb $(ECO)/8_final.def &: $(ECO_HASHES)/eco_final | $(ECO)/7_repair.odb
-	$(call run,eco_final,IN_DB=$(ECO)/7_repair.odb OUT_DB=$(ECO)/8_final.odb $(OPENROAD) flow/finish.tcl && \
+	$(call run,eco_final,$(eco_env) IN_DB=$(ECO)/7_repair.odb OUT_DB=$(ECO)/8_final.odb $(OPENROAD) flow/finish.tcl && \
 		openroad -python -exit -no_init eco/picture_boxes.py $(ECO)/8_final.odb $(ECO)/reports/layout_boxes.tsv && \
-		$(PYTHON_EXE) eco/picture.py $(ECO)/reports/layout_boxes.tsv $(ECO)/reports/layout.png)
+		$(PYTHON_EXE) eco/picture.py $(ECO)/reports/layout_boxes.tsv $(ECO)/reports/layout.png && \
+		cp $(BUILD)/reports/scan_chains.tsv $(ECO)/reports/scan_chains.tsv)
 
 # GDS
 eco_gds: $(ECO)/8_final.gds
 
 $(ECO)/8_final.gds: $(ECO_HASHES)/eco_gds | $(ECO)/8_final.def
-	$(call run,eco_gds,$(PYTHON_EXE) flow/stream_gds.py $(ECO)/8_final.def $@)
+	$(call run,eco_gds,$(eco_env) $(PYTHON_EXE) flow/stream_gds.py $(ECO)/8_final.def $@)
 
 # Hand-off views, with the release's script
 eco_views: $(ECO_VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(DESIGN)_$(corner).lib) \
@@ -97,13 +103,13 @@ eco_views: $(ECO_VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIE
 eco_view_settings = VIEWS_DIR=$(ECO_VIEWS) SDC_FILE=constraints/$(DESIGN).func.sdc IN_DB=$(ECO)/8_final.odb
 
 $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).v $(ECO_VIEWS)/$(DESIGN).spef &: $(ECO_HASHES)/eco_views | $(ECO)/8_final.odb
-	$(call run,eco_views_layout,CORNERS=TT VIEW_STEP=layout $(eco_view_settings) $(OPENROAD) flow/views.tcl)
+	$(call run,eco_views_layout,$(eco_env) CORNERS=TT VIEW_STEP=layout $(eco_view_settings) $(OPENROAD) flow/views.tcl)
 
 $(ECO_VIEWS)/$(DESIGN).%.sdc: $(ECO_VIEWS)/$(DESIGN).spef
-	$(call run,eco_views_$*,VIEW_STEP=constraints VIEW_MODE=$* $(eco_view_settings) SDC_FILE=constraints/$(DESIGN).$*.sdc $(OPENROAD) flow/views.tcl)
+	$(call run,eco_views_$*,$(eco_env) VIEW_STEP=constraints VIEW_MODE=$* $(eco_view_settings) SDC_FILE=constraints/$(DESIGN).$*.sdc $(OPENROAD) flow/views.tcl)
 
 $(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO_VIEWS)/$(DESIGN).spef
-	$(call run,eco_views_$*,CORNERS=$* VIEW_STEP=timing $(eco_view_settings) $(OPENROAD) flow/views.tcl)
+	$(call run,eco_views_$*,$(eco_env) CORNERS=$* VIEW_STEP=timing $(eco_view_settings) $(OPENROAD) flow/views.tcl)
 
 # Function checks of the patched design, for CI
 eco_ci: eco_source macro_views

@@ -106,8 +106,11 @@ The test command is `make ci`. It runs the reference model's tests, the four-sta
 bad-input test, the partial-sum read check and its bad-input test, `signoff run --only
 lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches is judged there), the flow from
 synthesis through placement repair, `signoff run --early` on the placed database, `scripts/check_floorplan.py`,
-and the layout check's tests on damaged copies of the placed database. `.ci/run` in a fresh clone of a307d14 with
-an empty HOME passed in 8 minutes 32 seconds. The flow stops
+and the layout check's tests on damaged copies of the placed database, and then the function checks of release
+1.2 (`make eco_ci`): the patched model's tests, the four-state reset and partial-sum read checks on the patched
+RTL, and `signoff run signoff/dabih_spe_eco1.toml --only lock,design,bench,coverage,mutants`. `.ci/run` in a
+fresh clone of a307d14 with an empty HOME passed in 8 minutes 32 seconds, before the checks of release 1.2
+were added. The flow stops
 on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or a supply pin on no net
 (`runs/06_flow_checks.rst`). `.ci/run` installs what it needs and calls it.
 
@@ -117,9 +120,12 @@ on a constraint that matches nothing, an unconstrained endpoint, an illegal macr
 | `make place` | floorplan, power grid, scan swap, slices, global placement, scan stitch, repair (`3_place.odb`) |
 | `make cts`, `make grt` | clock tree with setup and hold repair, global routing with repair |
 | `make route eco final gds views` | detailed routing, timing ECO, fill, GDS and hand-off views (LEF, netlist, SPEF, SDC of each mode, Liberty at SS, TT and FF) in `build/dabih_spe/views` |
-| `make signoff` | everything above from a clean checkout, then `signoff run` and the project's own checks (scan shift, four-state reset, layout targets, each with its bad-input test) |
+| `make eco_source eco_synth` | release 1.2: `eco/release_1_2.patch` applied to a copy of the RTL, model, bench and cases in `build/eco1/source`, and its synthesis |
+| `make eco_patch eco_repair eco_final eco_gds eco_views` | release 1.2's ECO on release 1.1's final database: the patch of gates, placed and routed incrementally (`7_patch.odb`), its timing repair on extracted wires (`7_repair.odb`), fill (`8_final.odb`, with the picture `reports/layout.png`), GDS and views in `build/eco1/views` |
+| `make signoff` | a check of the tools, then everything above from a clean checkout (both releases), then `signoff run` on `signoff/dabih_spe.toml` and `signoff/dabih_spe_eco1.toml` and the project's own checks on both final databases (scan shift, four-state reset, layout targets, each with its bad-input test) |
 | `make ci` | the checks above |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
+| `make eco_source`, then `python3 build/eco1/source/model/make_cases.py --out tests/cases/eco1` | regenerates release 1.2's cases with the patched model |
 
 A stage reruns only when the content of its inputs changes. `build/` may be a link to a cache folder.
 
@@ -130,10 +136,11 @@ A stage reruns only when the content of its inputs changes. `build/` may be a li
 | `rtl/` | SystemVerilog, one module per file, top `dabih_spe` |
 | `macros/` | simulation models of the entry RAM and the partial-sum register file |
 | `model/` | Python reference model and case generator |
-| `tb/`, `tests/` | top-level testbench, generated cases, model tests, four-state reset bench, partial-sum read check, scan shift |
+| `tb/`, `tests/` | top-level testbench, generated cases (release 1.2's in `tests/cases/eco1`), model tests (release 1.2's in `tests/eco1`), four-state reset bench, partial-sum read check, scan shift |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | Yosys and OpenROAD stage scripts, slice placement script and slice map |
 | `scripts/` | floorplan and scan check, layout target check, clock report, IR feed points and estimate, parasitic correlation |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `eco/` | release 1.2: the patch of the RTL, model and bench, the stages of the ECO and its scripts (patch search, repair, picture) |
+| `signoff/` | sign-off configurations of releases 1.1 and 1.2, locked limits, open items |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | run table and records |
