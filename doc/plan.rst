@@ -332,6 +332,11 @@ differs. Each such net then either keeps its old gates
 and gets one gate behind the late select (the hold of a boundary beat, whose slot stages lie across the die in
 the east port), or takes a copy of the new netlist's gates down to nets that the database already has. Random
 states rarely reach wide decodes, so each round checks the patch on fresh states and adds those on which it
-fails, until it holds. The new cells are placed beside the pins that they drive with every other cell locked,
+fails, until it holds. Random states also miss decodes that need many registers at once, such as a codebook
+beat at the head of an idle block: the first routed ECO passed four fresh random sets and still lost every
+codebook and shape write, which sign-off's equivalence check and its gate-level bench found. Each round
+therefore ends with a proof by yosys (a SAT miter of the patched and the new netlist on every register,
+clock-gate enable, macro pin and port that the patch reaches), and its counterexample joins the next round,
+until the proof holds. The new cells are placed beside the pins that they drive with every other cell locked,
 sized and buffered with every cell and net of the start database untouchable, and routed incrementally, and
 the final stage places fill again.

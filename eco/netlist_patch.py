@@ -878,3 +878,127 @@ def simulate_patch(patch, library, old_signature, new_signature):
             used, function = library.function(master, output)
             values[pins[output]] = function(*[value(pins[p]) for p in used]) & MASK
     return {net: value(source) for net, source in patch.roots}
+
+
+# Formal check
+# Random states rarely reach a wide decode that needs many registers at once (a codebook beat at
+# the head of an idle block, for example), so the patch is also proved against the new netlist
+# by yosys on the points that it can reach. A failing proof gives one state, which joins the
+# next round of the search.
+
+def patched_netlist(old, patch, prefix="eco1"):
+    """The start netlist with the patch applied, as apply_patch edits the database."""
+    library = old.library
+    cells = {name: (cell.master, dict(cell.pins)) for name, cell in old.cells.items()}
+
+    def net_name(reference):
+        return reference[1] if reference[0] == "old" else "%s_patch_%s" % (prefix, reference[1])
+
+    patch_names = set()
+    for index, (master, pins) in enumerate(patch.cells):
+        name = "%s_cell_%d" % (prefix, index)
+        patch_names.add(name)
+        cells[name] = (master, {pin: net_name(reference) for pin, reference in pins.items()})
+    outputs = dict(old.outputs)
+    for old_name, source in patch.roots:
+        target = net_name(source)
+        if target == old_name:
+            continue
+        for load, pin in old.loads.get(old_name, ()):
+            if load not in patch_names:
+                cells[load][1][pin] = target
+        for port, net in outputs.items():
+            if net == old_name:
+                outputs[port] = target
+    netlist = Netlist(library)
+    netlist.inputs = dict(old.inputs)
+    netlist.outputs = outputs
+    for name, (master, pins) in cells.items():
+        netlist.add(name, master, pins)
+    prepare(netlist)
+    return netlist
+
+
+def write_cut(netlist, path, keys, points):
+    """Verilog of the logic between the free variables (inputs i0, i1, ... in the order of keys)
+    and the chosen points (outputs o0, o1, ... in the order of points)."""
+    ids = {}
+
+    def wire(net):
+        if net not in ids:
+            ids[net] = "n%d" % len(ids)
+        return ids[net]
+
+    index = {key: number for number, key in enumerate(keys)}
+    body = []
+    for net, (kind, key, inverted) in netlist.free.items():
+        body.append("assign %s = %si%d;" % (wire(net), "~" if inverted else "", index[(kind, key)]))
+    for cell in netlist.cells.values():
+        if cell.kind == "one" or cell.kind == "zero":
+            for pin, net in cell.pins.items():
+                if net:
+                    body.append("assign %s = 1'b%d;" % (wire(net), 1 if cell.kind == "one" else 0))
+        elif cell.kind == "logic":
+            connections = ", ".join(".%s(%s)" % (pin, wire(net)) for pin, net in cell.pins.items() if net)
+            body.append("%s c%d (%s);" % (cell.master, len(body), connections))
+    for number, key in enumerate(points):
+        body.append("assign o%d = %s;" % (number, wire(netlist.points[key])))
+    ports = ["i%d" % n for n in range(len(keys))] + ["o%d" % n for n in range(len(points))]
+    with open(path, "w") as file:
+        file.write("module top(%s);\n" % ", ".join(ports))
+        file.write("".join("input i%d;\n" % n for n in range(len(keys))))
+        file.write("".join("output o%d;\n" % n for n in range(len(points))))
+        file.write("".join("wire %s;\n" % name for name in ids.values()))
+        file.write("\n".join(body) + "\nendmodule\n")
+
+
+def formal_counterexample(old, new, patch, liberty_paths, folder, log):
+    """A state on which the patched netlist and the new netlist differ at a point that the patch
+    reaches, or None when yosys proves them equal there."""
+    import os
+    import subprocess
+    os.makedirs(folder, exist_ok=True)
+    patched = patched_netlist(old, patch)
+    roots = {net for net in patched.driver if net.startswith("eco1_patch_")}
+    roots |= {old_name for old_name, source in patch.roots}
+    roots |= {patched.cells[name].pins.get(out) for name in patched.cells if name.startswith("eco1_cell_")
+              for out in patched.library.outputs(patched.cells[name].master)}
+    reached = fanout_order(patched, [r for r in roots if r])[1]
+    points = sorted(key for key, net in patched.points.items()
+                    if net in reached and not (key[0] == "port" and key[1].startswith("scan_out")))
+    keys = sorted({(kind, key) for kind, key, _ in list(patched.free.values()) + list(new.free.values())})
+    write_cut(new, os.path.join(folder, "gold.v"), keys, points)
+    write_cut(patched, os.path.join(folder, "gate.v"), keys, points)
+    script = []
+    for path in liberty_paths:
+        plain = os.path.join(folder, os.path.basename(path).replace(".gz", ""))
+        if not os.path.exists(plain):
+            opener = gzip.open if path.endswith(".gz") else open
+            with opener(path, "rt") as source, open(plain, "w") as target:
+                target.write(source.read())
+        if "SEQ" not in plain and "fake" not in plain:
+            script.append("read_liberty -ignore_miss_func %s" % os.path.basename(plain))
+    script += ["read_verilog gold.v", "rename top gold", "read_verilog gate.v", "rename top gate",
+               "flatten", "opt_clean",
+               "miter -equiv -flatten -make_outputs -ignore_gold_x gold gate miter",
+               "hierarchy -top miter", "opt_clean",
+               "sat -prove trigger 0 -show-inputs -timeout 1200 miter"]
+    with open(os.path.join(folder, "check.ys"), "w") as file:
+        file.write("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-q", "-l", "check.log", "check.ys"], cwd=folder,
+                            stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    text = open(os.path.join(folder, "check.log")).read()
+    log("formal check on %d points: %s" % (len(points), "proved" if "SUCCESS!" in text else "counterexample"
+                                            if "FAIL!" in text else "undecided"))
+    if "SUCCESS!" in text:
+        return None
+    if "FAIL!" not in text:
+        raise RuntimeError("the formal check of the patch did not decide (yosys exit %d), see %s/check.log"
+                           % (result.returncode, folder))
+    state = {}
+    for match in re.finditer(r"^\s+\\in_i(\d+)\s+\S+\s+\S+\s+([01])\s*$", text, re.M):
+        state[keys[int(match.group(1))]] = int(match.group(2))
+    if not state:
+        raise RuntimeError("no counterexample could be read from %s/check.log" % folder)
+    failing = [points[int(m.group(1))] for m in re.finditer(r"^\s+\\(?:gold|gate)_o(\d+)", text, re.M)]
+    return state

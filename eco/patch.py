@@ -79,9 +79,11 @@ def late_select(values, new_signature):
 # Random states rarely reach a wide decode such as a status request at a boundary, so a net of
 # the database can look equal to a new one when it is not. Each round checks the patch on fresh
 # states, and the states on which it fails join the next round's, until it holds on four fresh sets.
+# Then yosys proves the patch against the new netlist on every point that it reaches, and a
+# counterexample joins the next round too, until the proof holds.
 values = patching.stimulus(keys, seed=1)
 width = patching.PATTERNS
-for round_number in range(12):
+for round_number in range(40):
     patching.MASK = (1 << width) - 1
     old_signature = patching.simulate(old, values, old.topological)
     new_signature = patching.simulate(new, values, new.topological)
@@ -108,7 +110,15 @@ for round_number in range(12):
         if differences:
             break
     if not differences:
-        break
+        state = patching.formal_counterexample(old, new, patch, liberty, os.path.join(reports, "formal"), log)
+        if state is None:
+            break
+        log("round %d: the formal check found a state on which the patch fails, which joins the next round"
+            % round_number)
+        for key in values:
+            values[key] |= state.get(key, 0) << width
+        width += 1
+        continue
     positions = [bit for bit in range(patching.PATTERNS) if differences >> bit & 1][:256]
     log("round %d: the patch fails on %d fresh states, which join the next round" % (round_number, len(positions)))
     for key in values:
@@ -117,7 +127,7 @@ for round_number in range(12):
             values[key] |= (word >> bit & 1) << (width + index)
     width += len(positions)
 else:
-    raise RuntimeError("the patch did not hold on four fresh sets of states in twelve rounds")
+    raise RuntimeError("the patch did not hold on four fresh sets of states and the formal check in forty rounds")
 patching.MASK = (1 << width) - 1
 log("patch: %d nets changed, %d cells" % (len(chosen), len(patch.cells)))
 for master, pins in patch.cells:

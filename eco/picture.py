@@ -44,11 +44,16 @@ legend_x = die.left
 for name, (title, colour) in classes.items():
     if name not in seen:
         continue
+    entry_width = 14.0 + 2.4 * len(title)
+    if legend_x > die.left and legend_x + entry_width > die.right:
+        # A second row, so that no entry runs past the frame
+        legend_x = die.left
+        legend_y -= 7.0
     top.shapes(layers[name]).insert(db.DBox(legend_x, legend_y - 2.0, legend_x + 4.0, legend_y + 2.0))
     text = db.DText(title, db.DTrans(db.DVector(legend_x + 6.0, legend_y)), 3.0, -1)
     text.valign = db.VAlign.VAlignCenter
     top.shapes(layers["label"]).insert(text)
-    legend_x += 14.0 + 2.4 * len(title)
+    legend_x += entry_width
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

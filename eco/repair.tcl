@@ -53,7 +53,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5

@@ -14,17 +14,19 @@ gds = "build/eco1/8_final.gds"
 [frozen]
 start = "build/dabih_spe/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The patch gives ten nets of the start database a new driver, and the 21 gates below then drive
-# nothing (eco/patch.py lists them in reports/patch.log as removed):
-# - the configuration opcode decode, where opcode 4 was unknown and set error bit 1, and the
-#   error bits' next state: _078873_ _078874_ _059391_ _059392_ _059395_ _059396_
+# The patch gives twelve nets of the start database a new driver, and the 22 gates below then
+# drive nothing (eco/patch.py lists them in reports/patch.log as removed):
+# - the error bits' next state, where opcode 4 was unknown and set error bit 1 and nothing
+#   cleared the bits: _078871_ _078872_ _078873_ _078874_ _078875_
+# - the configuration opcode decode, which took opcodes 1 and 2 as the only setting beats:
+#   _059395_ _059397_
 # - the west port's boundary decode, which took a setting or status beat and loaded the head
 #   register without waiting for the previous tile and a status packet:
 #   _059406_ _059408_ _059409_ _059420_ _059421_ _059422_ _059423_ _059424_ _059428_ _059429_
 #   _059431_ _059432_
 # - the tile end, which now waits while an entry loader holds words: _103849_ _103850_
 # - the status request, which now waits at a boundary: _088714_
-except = ["_078873_", "_078874_", "_059391_", "_059392_", "_059395_", "_059396_",
+except = ["_078871_", "_078872_", "_078873_", "_078874_", "_078875_", "_059395_", "_059397_",
           "_059406_", "_059408_", "_059409_", "_059420_", "_059421_", "_059422_", "_059423_",
           "_059424_", "_059428_", "_059429_", "_059431_", "_059432_",
           "_103849_", "_103850_", "_088714_"]

@@ -16,6 +16,8 @@ compared and nothing pending (run 25). The RTL is frozen (the plan, RTL freeze).
 
 ## Releases
 
+Release 1.2 (opcode 4, an ECO on release 1.1) is open and not signed off: its first sign-off failed equivalence, the gate-level bench and SS setup by 2.7 ps (runs/26_eco_first_signoff.rst). The patch search now proves each patch with yosys; the corrected patch has 66 cells, over the goal of 60, and its rerun of sign-off had not been read when this was written. `make ci` on a fresh clone of fb590e0 passed in 19 min 4 s.
+
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.1 | 1c868e7 (`v1.1`) | 25 | SIGNOFF PASS, `--release`, 29 passed | the timing ECO adds delay cells where the extraction reads hold under 5 ps after the repair (run 24): FF hold +5.8 ps, was +0.9 |
