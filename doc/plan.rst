@@ -335,8 +335,17 @@ states rarely reach wide decodes, so each round checks the patch on fresh states
 fails, until it holds. Random states also miss decodes that need many registers at once, such as a codebook
 beat at the head of an idle block: the first routed ECO passed four fresh random sets and still lost every
 codebook and shape write, which sign-off's equivalence check and its gate-level bench found. Each round
-therefore ends with a proof by yosys (a SAT miter of the patched and the new netlist on every register,
-clock-gate enable, macro pin and port that the patch reaches), and its counterexample joins the next round,
-until the proof holds. The new cells are placed beside the pins that they drive with every other cell locked,
+therefore ends with a proof on every register, clock-gate enable, macro pin and port of the design: yosys
+writes the miter of the patched and the new netlist, cut at the registers and macros, as an AIG, and ABC's
+``iprove`` decides it. A counterexample joins the next round with 255 neighbours that have one in 64 of the
+free variables flipped, so that the search sees the rare decode on more than one state; a state that fails
+a fresh random set joins likewise with 63 neighbours. The second routed ECO was proved only on the points that
+the patch reaches, and it lost the clear of four error bits whose old gates the patch did not touch (run 27).
+The same check proves release 1.1's final database equal to its synthesised netlist on all 7,634 points in
+about two minutes. The patch is kept small in three ways: a net of the database is reused wherever its
+simulated function equals a net that the copy needs, a buffer of the new netlist is not copied, and a copied
+gate whose only load is an inverter of the patch takes its complement master (OR4 and its inverter become
+NOR4). A net that keeps its old gates and takes one more gate G(old, z) is preferred when z costs fewer cells
+than a copy of the new cone. The new cells are placed beside the pins that they drive with every other cell locked,
 sized and buffered with every cell and net of the start database untouchable, and routed incrementally, and
 the final stage places fill again.

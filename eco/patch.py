@@ -79,8 +79,8 @@ def late_select(values, new_signature):
 # Random states rarely reach a wide decode such as a status request at a boundary, so a net of
 # the database can look equal to a new one when it is not. Each round checks the patch on fresh
 # states, and the states on which it fails join the next round's, until it holds on four fresh sets.
-# Then yosys proves the patch against the new netlist on every point that it reaches, and a
-# counterexample joins the next round too, until the proof holds.
+# Then ABC proves the patch against the new netlist on every point, and a counterexample joins
+# the next round too, until the proof holds.
 values = patching.stimulus(keys, seed=1)
 width = patching.PATTERNS
 for round_number in range(40):
@@ -94,6 +94,7 @@ for round_number in range(40):
     log("round %d on %d states: %d nets changed, %d cells" % (round_number, width, len(chosen), len(patch.cells)))
 
     differences = 0
+    failing_keys = set()
     for check_number in range(4):
         patching.MASK = (1 << patching.PATTERNS) - 1
         fresh = patching.stimulus(keys, seed=100 + 4 * round_number + check_number)
@@ -104,8 +105,11 @@ for round_number in range(40):
         patching.evaluate(old, old.topological, old_fresh, forced)
         for key in patching.failing_points(old, new, old_fresh, new_fresh):
             differences |= old_fresh[old.points[key]] ^ new_fresh[new.points[key]]
+            failing_keys.add(key)
         for name, reference in patch.nets.items():
             if reference[0] == "old":
+                if old_fresh[reference[1]] ^ new_fresh[name]:
+                    failing_keys.add(("net", reference[1]))
                 differences |= old_fresh[reference[1]] ^ new_fresh[name]
         if differences:
             break
@@ -114,18 +118,30 @@ for round_number in range(40):
         if state is None:
             break
         log("round %d: the formal check found a state on which the patch fails, which joins the next round"
-            % round_number)
-        for key in values:
-            values[key] |= state.get(key, 0) << width
-        width += 1
-        continue
-    positions = [bit for bit in range(patching.PATTERNS) if differences >> bit & 1][:256]
-    log("round %d: the patch fails on %d fresh states, which join the next round" % (round_number, len(positions)))
-    for key in values:
-        word = fresh.get(key, 0)
-        for index, bit in enumerate(positions):
-            values[key] |= (word >> bit & 1) << (width + index)
-    width += len(positions)
+            " with 255 neighbours" % round_number)
+        states = [state]
+        neighbours = 255
+    else:
+        positions = [bit for bit in range(patching.PATTERNS) if differences >> bit & 1][:16]
+        log("round %d: the patch fails on fresh states at %s; %d of them join the next round with 63 neighbours each"
+            % (round_number, " ".join(sorted("%s %s" % key for key in failing_keys)[:6]), len(positions)))
+        states = [{key: word >> bit & 1 for key, word in fresh.items()} for bit in positions]
+        neighbours = 63
+    # Each state joins with neighbours that have one in 64 of its free variables flipped: most
+    # keep the rare decode that the state reaches and vary the rest, so that the search sees the
+    # changed function on more than one state.
+    generator = patching.random.Random(1000 + round_number)
+    for key in sorted(values):
+        word = 0
+        index = 0
+        for state in states:
+            bit = state.get(key, 0)
+            for copy in range(neighbours + 1):
+                flipped = bit ^ 1 if copy and generator.random() < 1 / 64 else bit
+                word |= flipped << index
+                index += 1
+        values[key] |= word << width
+    width += len(states) * (neighbours + 1)
 else:
     raise RuntimeError("the patch did not hold on four fresh sets of states and the formal check in forty rounds")
 patching.MASK = (1 << width) - 1
