@@ -54,6 +54,52 @@ report_worst_slack -min
 report_tns
 
 repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning
+puts "after sizing the patch"
+report_worst_slack -max
+
+# VT swap of start cells
+# A path that the patch lengthens can still miss once its new cells are sized (error bit 3's
+# copied compare, run 27). Start cells on such paths take their SLVT twin, which has the same
+# footprint and pins: nothing moves and no wire changes.
+set vt_swapped {}
+for {set round 0} {$round < 20} {incr round} {
+    set count 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 15] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set inst [get_cells -of_objects $pin]
+            set name [get_full_name $inst]
+            if {[string match eco1_* $name] || [dict exists $vt_swapped $name]} {
+                continue
+            }
+            set master [get_property $inst ref_name]
+            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour]} {
+                continue
+            }
+            if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
+                continue
+            }
+            set twin [get_lib_cells -quiet */${base}SL]
+            if {$twin eq ""} {
+                continue
+            }
+            set db_inst [$block findInst $name]
+            $db_inst setDoNotTouch 0
+            replace_cell $inst [lindex $twin 0]
+            $db_inst setDoNotTouch 1
+            dict set vt_swapped $name $master
+            incr count
+        }
+    }
+    if {$count == 0} {
+        break
+    }
+}
+puts "vt swaps of start cells: [dict size $vt_swapped]"
+report_worst_slack -max
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
@@ -70,6 +116,10 @@ foreach inst [$block getInsts] {
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[dict exists $vt_swapped $name]} {
+        # Same footprint and pins: its wires stay
+        continue
+    }
     if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
         lappend changed $inst
     }
