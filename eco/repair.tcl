@@ -8,8 +8,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # Only the patch may change
-# Every cell and every net of release 1.1 is untouchable, so the repair sizes the new cells
-# and buffers the nets that they drive.
+# Every cell of release 1.1 is untouchable, and so is every net that no patch cell touches, so
+# the repair sizes the new cells and buffers the nets that they drive or load.
 set before {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -27,13 +27,13 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
         continue
     }
-    set driven_by_patch 0
+    set touches_patch 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match eco1_* [[$iterm getInst] getName]]} {
-            set driven_by_patch 1
+        if {[string match eco1_* [[$iterm getInst] getName]]} {
+            set touches_patch 1
         }
     }
-    if {!$driven_by_patch} {
+    if {!$touches_patch} {
         $net setDoNotTouch 1
         lappend held_nets $net
     }
@@ -53,6 +53,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# A start net that gained a patch load can break the slew limit (run 27: error_bits[4]'s QN, an
+# SDFHx1, reached 377 ps at the patch's gate): such nets may be buffered too, while their
+# start cells stay untouched.
+repair_design -slew_margin 10 -cap_margin 5
 repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning
 puts "after sizing the patch"
 report_worst_slack -max
