@@ -54,9 +54,60 @@ report_worst_slack -min
 report_tns
 
 # A start net that gained a patch load can break the slew limit (run 27: error_bits[4]'s QN, an
-# SDFHx1, reached 377 ps at the patch's gate): such nets may be buffered too, while their
-# start cells stay untouched.
-repair_design -slew_margin 10 -cap_margin 5
+# SDFHx1, reached 377 ps at the patch's gate). Where a pin of such a net is over 90% of the
+# 320 ps limit, the patch's loads move behind a buffer beside the driver, so that the start net
+# keeps its old loads and loses the patch's wire. (repair_design refuses these nets, as their
+# start loads are untouchable: RSZ-3006.)
+set isolated 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver ""
+    set patch_loads {}
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        set pin_name "$inst_name/[[$iterm getMTerm] getName]"
+        lappend pins $pin_name
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[string match eco1_* $inst_name]} {
+            lappend patch_loads $pin_name
+        }
+    }
+    if {$driver eq "" || [string match eco1_* [[$driver getInst] getName]] || [llength $patch_loads] == 0} {
+        continue
+    }
+    set worst 0
+    foreach pin_name $pins {
+        set slew [get_property [get_pins $pin_name] slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+    }
+    if {$worst <= 288} {
+        continue
+    }
+    # insert_buffer legalises at once and crashes in the detailed placer here, so the buffer
+    # is made in the database; detailed_placement below legalises it.
+    set location [[$driver getInst] getLocation]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] eco1_isolate_$isolated]
+    set isolated_net [odb::dbNet_create $block eco1_isolate_net_$isolated]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match eco1_* [[$iterm getInst] getName]]} {
+            $iterm disconnect
+            $iterm connect $isolated_net
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $isolated_net
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    puts "net [$net getName]: [llength $patch_loads] patch loads behind eco1_isolate_$isolated (slew [format %.1f $worst] ps)"
+    incr isolated
+}
+puts "patch loads isolated on $isolated start nets"
 repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning
 puts "after sizing the patch"
 report_worst_slack -max
