@@ -8,8 +8,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # Only the patch may change
-# Every cell of release 1.1 is untouchable, and so is every net that no patch cell touches, so
-# the repair sizes the new cells and buffers the nets that they drive or load.
+# Every cell and every net of release 1.1 is untouchable, so the repair sizes the new cells
+# and buffers the nets that they drive. (A start net that loads the patch may not be opened:
+# the resizer then buffers it and stops at its untouchable start loads, RSZ-3006.)
 set before {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -27,13 +28,13 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
         continue
     }
-    set touches_patch 0
+    set driven_by_patch 0
     foreach iterm [$net getITerms] {
-        if {[string match eco1_* [[$iterm getInst] getName]]} {
-            set touches_patch 1
+        if {[$iterm isOutputSignal] && [string match eco1_* [[$iterm getInst] getName]]} {
+            set driven_by_patch 1
         }
     }
-    if {!$touches_patch} {
+    if {!$driven_by_patch} {
         $net setDoNotTouch 1
         lappend held_nets $net
     }
@@ -94,6 +95,7 @@ foreach net [$block getNets] {
     set location [[$driver getInst] getLocation]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] eco1_isolate_$isolated]
     set isolated_net [odb::dbNet_create $block eco1_isolate_net_$isolated]
+    $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal] && [string match eco1_* [[$iterm getInst] getName]]} {
             $iterm disconnect
@@ -104,10 +106,21 @@ foreach net [$block getNets] {
     [$buffer findITerm Y] connect $isolated_net
     $buffer setLocation [lindex $location 0] [lindex $location 1]
     $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 1
     puts "net [$net getName]: [llength $patch_loads] patch loads behind eco1_isolate_$isolated (slew [format %.1f $worst] ps)"
     incr isolated
 }
 puts "patch loads isolated on $isolated start nets"
+if {$isolated > 0} {
+    # The edits leave the parasitics inconsistent (EST-0104 in the repair, also after a
+    # global-route estimate): estimate from placement and read the extraction over it; the
+    # isolated nets keep the estimate.
+    global_connect
+    estimate_parasitics -placement
+    foreach corner {SS FF} {
+        read_spef -corner $corner $::env(SPEF)
+    }
+}
 repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning
 puts "after sizing the patch"
 report_worst_slack -max
