@@ -10,7 +10,7 @@ ECO_NETLIST := $(ECO)/synth/$(DESIGN).v
 ECO_VIEWS := $(ECO)/views
 ECO_PATCH_FILE := eco/release_1_2.patch
 
-.PHONY: eco_source eco_synth eco_patch eco_repair eco_final eco_gds eco_views eco_ci eco_signoff
+.PHONY: eco_source eco_synth eco_patch eco_repair eco_swap eco_final eco_gds eco_views eco_ci eco_signoff
 
 # Stage inputs
 eco_source_inputs = $(RTL_FILES) tb/dabih_spe_tb.sv model/dabih_spe_model.py model/make_cases.py \
@@ -19,7 +19,8 @@ eco_synth_inputs = $(ECO_HASHES)/eco_source flow/synth.tcl
 eco_patch_inputs = $(ECO_HASHES)/eco_synth $(HASHES)/final eco/patch.py eco/netlist_patch.py \
     flow/common.tcl $(SDC_FILE)
 eco_repair_inputs = $(ECO_HASHES)/eco_patch eco/repair.tcl flow/extract.tcl flow/common.tcl $(SDC_FILE)
-eco_final_inputs = $(ECO_HASHES)/eco_repair flow/finish.tcl eco/picture_boxes.py eco/picture.py flow/common.tcl
+eco_swap_inputs = $(ECO_HASHES)/eco_repair eco/swap.tcl flow/extract.tcl flow/common.tcl $(SDC_FILE)
+eco_final_inputs = $(ECO_HASHES)/eco_swap flow/finish.tcl eco/picture_boxes.py eco/picture.py flow/common.tcl
 eco_gds_inputs = $(ECO_HASHES)/eco_final flow/stream_gds.py
 eco_views_inputs = $(ECO_HASHES)/eco_final flow/views.tcl flow/common.tcl \
     constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
@@ -30,7 +31,8 @@ $(ECO_HASHES)/%: FORCE
 $(ECO_HASHES)/eco_synth: $(ECO_HASHES)/eco_source
 $(ECO_HASHES)/eco_patch: $(ECO_HASHES)/eco_synth $(HASHES)/final
 $(ECO_HASHES)/eco_repair: $(ECO_HASHES)/eco_patch
-$(ECO_HASHES)/eco_final: $(ECO_HASHES)/eco_repair
+$(ECO_HASHES)/eco_swap: $(ECO_HASHES)/eco_repair
+$(ECO_HASHES)/eco_final: $(ECO_HASHES)/eco_swap
 $(ECO_HASHES)/eco_gds: $(ECO_HASHES)/eco_final
 $(ECO_HASHES)/eco_views: $(ECO_HASHES)/eco_final
 
@@ -78,14 +80,25 @@ $(ECO)/7_repair.odb: $(ECO_HASHES)/eco_repair | $(ECO)/7_patch.odb
 		THREADS=8 CORNERS="SS FF" IN_DB=$(ECO)/7_patch.odb OUT_DB=$@ SPEF=$(ECO)/reports/patch.spef \
 		openroad -exit -no_init -threads 8 eco/repair.tcl)
 
+# VT swap on the routed patch's extraction
+eco_swap: $(ECO)/7_swap.odb
+
+$(ECO_HASHES)/eco_swap $(ECO)/7_swap.odb: private THREADS = 8
+
+$(ECO)/7_swap.odb: $(ECO_HASHES)/eco_swap | $(ECO)/7_repair.odb
+	$(call run,eco_swap,$(eco_env) THREADS=8 IN_DB=$(ECO)/7_repair.odb SPEF=$(ECO)/reports/repair.spef \
+		openroad -exit -no_init -threads 8 flow/extract.tcl && \
+		THREADS=8 CORNERS="SS FF" IN_DB=$(ECO)/7_repair.odb OUT_DB=$@ SPEF=$(ECO)/reports/repair.spef \
+		openroad -exit -no_init -threads 8 eco/swap.tcl)
+
 # Fill and the final database, with the release's script, and the layout picture
 # The release's script also draws the routed picture (reports/final.png); the README shows the
 # placement picture with the macros named (reports/layout.png). The scan order is release 1.1's, as
 # the patch adds no register, and is copied beside the ECO's reports for the hand-off.
 eco_final: $(ECO)/8_final.odb
 
-$(ECO)/8_final.odb $(ECO)/8_final.def &: $(ECO_HASHES)/eco_final | $(ECO)/7_repair.odb
-	$(call run,eco_final,$(eco_env) IN_DB=$(ECO)/7_repair.odb OUT_DB=$(ECO)/8_final.odb $(OPENROAD) flow/finish.tcl && \
+$(ECO)/8_final.odb $(ECO)/8_final.def &: $(ECO_HASHES)/eco_final | $(ECO)/7_swap.odb
+	$(call run,eco_final,$(eco_env) IN_DB=$(ECO)/7_swap.odb OUT_DB=$(ECO)/8_final.odb $(OPENROAD) flow/finish.tcl && \
 		openroad -python -exit -no_init eco/picture_boxes.py $(ECO)/8_final.odb $(ECO)/reports/layout_boxes.tsv && \
 		$(PYTHON_EXE) eco/picture.py $(ECO)/reports/layout_boxes.tsv $(ECO)/reports/layout.png && \
 		cp $(BUILD)/reports/scan_chains.tsv $(ECO)/reports/scan_chains.tsv)
