@@ -26,7 +26,8 @@ the packet then shows every error of the tiles before it, and the clear removes 
 
 The change is an engineering change order on the routed database of release 1.1. The pins, their order, the
 outline, the power grid, the clock tree and the place of every cell of release 1.1 stay as they are, and the
-patch adds no register, so the floorplan, pins, power grid, clock, reset, scan order and packet sections below
+patch adds no register; the start cells on paths that the patch lengthens were swapped in place to their SLVT
+twins, which have the same footprint and pins (run 28). So the floorplan, pins, power grid, clock, reset, scan order and packet sections below
 hold for both releases. The views of release 1.2 have the same names as those of 1.1 and are written to
 ``build/eco1/views``; its layout is ``build/eco1/8_final.gds``, and its scan order,
 ``build/eco1/reports/scan_chains.tsv``, is release 1.1's. The tables below give release 1.1's figures.

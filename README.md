@@ -7,35 +7,59 @@ groups of four lanes each work through one output channel at a time, 32 multiply
 activation window and lane registers placed in 32 bit slices. The block is implemented flat on ASAP7 at 941 ps
 (1.0625 GHz) with eight SRAM macros.
 
-![Final layout of release 1.1 (run 25), with M7 to M9 hidden](runs/images/final_25.png)
+![Final database of release 1.2 (run 28): cells by threshold voltage, the eight SRAM macros named, the cells of the opcode 4 ECO in green; drawn by eco/picture.py in the final stage](runs/images/layout_28.png)
 
-**Status: release 1.1, signed off (SIGNOFF PASS).** The release commit is 1c868e7, tagged `v1.1`. One
-`make signoff` from a fresh clone of it rebuilt the block from synthesis to GDS and views in 71 minutes, and
-`signoff run signoff/dabih_spe.toml --release` on that result gave SIGNOFF PASS, 29 checks passed with the lock
-compared and nothing pending (run 25). The RTL is frozen (the plan, RTL freeze).
+The routed picture of release 1.1 is runs/images/final_25.png.
+
+**Status: release 1.1 is signed off (SIGNOFF PASS); release 1.2 is not.** Release 1.1's commit is 1c868e7,
+tagged `v1.1` (run 25). A clean checkout, built from commit 9aef805 and moved forward only through commits
+that change the ECO and the documents, rebuilt its databases unchanged, and `signoff run --release` on them at
+commit 0949b59 gave SIGNOFF PASS again (run 28). Release 1.2, opcode 4 as an ECO on release 1.1's routed
+database, is built and proved, but not signed off: its first clean-checkout sign-off failed SS setup by 10.6 ps on the late select path, and its cell goals are open (run 28). The RTL of release 1.1 is frozen (the plan, RTL freeze); release 1.2's
+changes are the patch in `eco/`.
 
 ## Releases
 
-Release 1.2 (opcode 4, an ECO on release 1.1) is open and not signed off: its first sign-off failed equivalence, the gate-level bench and SS setup by 2.7 ps (runs/26_eco_first_signoff.rst). The patch search now proves each patch with yosys; the corrected patch has 66 cells, over the goal of 60, and its rerun of sign-off had not been read when this was written. `make ci` on a fresh clone of fb590e0 passed in 19 min 4 s.
-
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.1 | 1c868e7 (`v1.1`) | 25 | SIGNOFF PASS, `--release`, 29 passed | the timing ECO adds delay cells where the extraction reads hold under 5 ps after the repair (run 24): FF hold +5.8 ps, was +0.9 |
+| 1.2 (open) | 7bc70f6 | 28 | SIGNOFF FAIL: setup/func/SS -10.6 ps; goals cells_added 94 and cells_removed 52 open; 27 checks passed | opcode 4 clears the sticky error bits at a tile boundary, and the boundary fixes E1 to E3 of the design review; a patch of 94 cells on release 1.1's routed database |
+| 1.1 | 1c868e7 (`v1.1`); again at 0949b59 | 25, 28 | SIGNOFF PASS, `--release`, 29 passed | the timing ECO adds delay cells where the extraction reads hold under 5 ps after the repair (run 24): FF hold +5.8 ps, was +0.9 |
 | 1.0 | 40db60f (`v1.0`) | 23 | SIGNOFF PASS, `--release`, 29 passed | first release |
 
 Signed off at 1c868e7: the flat block at 941 ps in the `func` and `shift` modes at SS, TT and FF, with every
 check of the `signoff` command passed or not applicable (frozen, antenna, rebuilt, levels and faults have nothing
 to judge in this design), and the project's own scan shift, four-state reset (control outputs) and layout target
-checks passed in that run. The partial-sum read check, which is not part of `make signoff`, passed in `make ci`
-on a fresh clone of a307d14, whose RTL and bench equal the release's. `signoff/pending` is empty, so no row
-stays pending.
+checks passed in that run. The partial-sum read check, which is not part of `make signoff`, passed in `make ci`.
+Run 28 rebuilt release 1.1 from a clean checkout: its final database, DEF, timing ECO database and every view
+but the parasitics came out byte for byte equal to the working tree's rebuild; the GDS and the SPEF differ only
+in their date stamps (their checksums with the dates taken out are equal; runs/28_release_1_2.rst lists them).
+Run 25's own checksums were not kept, so the comparison with run 25 rests on its figures, which run 28 gave
+again (setup +5.6 ps, FF hold +5.8 ps, 47.5 mW).
 
-`make signoff` (or `make views` after the layout stages) puts the hand-off views in `build/dabih_spe/views`:
-the abstract `dabih_spe.lef`, the netlist `dabih_spe.v`, the parasitics `dabih_spe.spef`, the timing models
-`dabih_spe_SS.lib`, `dabih_spe_TT.lib` and `dabih_spe_FF.lib`, and the constraints `dabih_spe.func.sdc` and
-`dabih_spe.shift.sdc`. The GDS is `build/dabih_spe/6_final.gds`, and the scan order is
-`build/dabih_spe/reports/scan_chains.tsv`. doc/integration.rst describes the views and how the block is
-placed on the chip. The weaknesses below still hold for the release.
+Release 1.2 (an ECO on release 1.1's routed database, `signoff/dabih_spe_eco1.toml`) is not signed off. The
+clean-checkout build of 7bc70f6 (run 28) gave a layout whose function passes every check: equivalence with the
+patched RTL's netlist and the RTL match (6 of 6 and 7 of 7), the gate-level bench (24 of 24, with the clear
+and boundary runs), bench, coverage (100%) and mutants (28 of 30); and frozen (no start cell moved, the 52
+removed gates listed), routing, DRC, LVS, IR, electrical, clocks (port register skew 45.7 ps of 47.05) and
+power pass. It fails setup at SS by 10.6 ps on the late select (`u_east_port.packet_slot[6]_reg` to
+`u_west_port.skid_data[14]_reg`, 6 endpoints, 40 ps in all), which the repair had read at +15 ps before its
+own reroute, and its goals of at most 60 cells added and 40 removed stay open at 94 and 52 after three
+attempts (signoff/pending). A stage that swaps cells on such paths to their SLVT twins on the routed patch's
+own extraction (`eco_swap`, commit 841d686) was written after that sign-off and had not finished when this
+was written; `signoff run --release` has not been run on release 1.2, and with the goals open it cannot pass.
+runs/27_eco_full_proof.rst and runs/28_release_1_2.rst give the patch, the proof, the repairs and what failed
+on the way.
+
+`signoff/pending` holds the two open rows of release 1.2 (cells added and removed) and none of release 1.1.
+
+`make signoff` (or `make views` after the layout stages) puts release 1.1's hand-off views in
+`build/dabih_spe/views`: the abstract `dabih_spe.lef`, the netlist `dabih_spe.v`, the parasitics
+`dabih_spe.spef`, the timing models `dabih_spe_SS.lib`, `dabih_spe_TT.lib` and `dabih_spe_FF.lib`, and the
+constraints `dabih_spe.func.sdc` and `dabih_spe.shift.sdc`. The GDS is `build/dabih_spe/6_final.gds`, and the
+scan order is `build/dabih_spe/reports/scan_chains.tsv`. Release 1.2's views have the same names in
+`build/eco1/views`, its GDS is `build/eco1/8_final.gds` and its scan order (release 1.1's) is
+`build/eco1/reports/scan_chains.tsv`. doc/integration.rst describes the views and how the block is placed on
+the chip. The weaknesses below hold for both releases unless they name one.
 
 ## Targets and results
 
@@ -68,6 +92,27 @@ same database. The RTL has not changed since f74c763.
 | Testbench, coverage, mutants | pass, 90%, 85% and 70% | 10 runs pass, 100% lines and branches, 29/30 and 20/20 | run 25 | met |
 | `make signoff` run time from a clean checkout | about 4 hours | SIGNOFF PASS after 71 min (2 h 8 min in run 21, on another machine) | run 25 | met |
 
+Release 1.2 beside release 1.1, from sign-off's runs on the clean-checkout build (run 28; release 1.2's layout
+of 7bc70f6, before the swap stage):
+
+| Target | Limit | Release 1.1 (runs 25, 28) | Release 1.2 (run 28) | State of 1.2 |
+|---|---|---|---|---|
+| Setup at SS, func | slack at least 0 | +5.6 ps | -10.6 ps (late select, 6 endpoints) | missed |
+| Hold, worst of SS, TT, FF | slack at least 0 | +5.8 ps at FF | +5.9 ps at FF, +11.0 ps at SS | met |
+| Slew, capacitance | Liberty limits | 289.8 ps, 16.6 fF | 290 ps, 17.0 fF | met |
+| Port register skew | at most 47.05 ps | 45.9 ps | 45.7 ps | met |
+| IR drop | at most 3% | VDD 1.17%, VSS 1.47% | VDD 1.17%, VSS 1.47% | met |
+| Routing, DRC, LVS | clean | clean | clean | met |
+| Equivalence, RTL match, gate-level bench | pass | pass | pass (patched RTL; clear and boundary runs included) | met |
+| Bench, coverage, mutants | pass, 90%, 85% | 10 runs, 100%, 29/30 | 12 runs, 100% lines and branches, 28/30 | met |
+| Throughput, latency, spread | 0.95, 12, 0 | 0.973, 9, 0 | 0.973, 9, 0 | met |
+| Power on the workload | report | 47.5 mW | 47.5 mW | reported |
+| ECO cells added | at most 60 | n/a | 94 | open (pending) |
+| ECO cells removed | at most 40 | n/a | 52 | open (pending) |
+| ECO start cells moved | 0 | n/a | 0 | met |
+| ECO nets rerouted | at most 400 | n/a | 368 | met |
+| Frozen ports, pins, pin order, outline, placement, clock tree | no change | n/a | no change | met |
+
 How the open items of run 10 were closed is in runs 12 to 19: the top power grid is laid out against the bump
 array, with M5 straps over the macros (run 12); the flow estimates wires with layer capacitance fitted to
 extraction and repairs with the margins derived in the plan (run 13); the detailed route takes 33 minutes
@@ -92,6 +137,18 @@ Known weaknesses:
   for the nets that the slew repair split (run 24), so it can add a delay cell that is not needed.
 - A placement density of 0.56 gave 11.5 ps more setup slack at global routing than the 0.62 used (run 15); it was
   not routed.
+- Release 1.2's patch is larger than its goals: 94 cells added (at most 60) and 52 removed (at most 40),
+  after three attempts (runs 26 and 27). Error bit 3's next state changes through its list count compare as
+  well as the clear, and the patch search copies that compare (28 cells) instead of giving the database's
+  block close net its new function; the late select takes six inverters, as its registers give only QN.
+- Release 1.2's repair swapped 31 start cells in place to their SLVT twins on paths that the patch
+  lengthens (error bit 3's, whose register is clocked 52 ps before the launching one), and put one buffer in
+  front of the patch's load on error_bits[4]'s QN (run 28). The swaps keep every place and wire.
+- The patch search proves its patch itself (an ABC miter of the cut netlists, eco/netlist_patch.py). That proof
+  was seen to fail on the 66-cell patch and to pass on release 1.1 against its own netlist; sign-off's
+  equivalence check is the one that counts, and it passed on release 1.2 (run 28).
+- E4 of the design review (a sum beat loaded 10 cycles late when two entry beats of group 0 come directly ahead
+  of a C = 1 tile's 16th activation beat) holds for both releases; the interface states it.
 - Icarus Verilog 12 (in /usr/bin) cannot run the kit's clock-gate model; the benches need version 13, first on PATH.
 - DRC ran on 55 of the die's 273 windows, as the sign-off command chooses by default.
 
@@ -111,8 +168,9 @@ synthesis through placement repair, `signoff run --early` on the placed database
 and the layout check's tests on damaged copies of the placed database, and then the function checks of release
 1.2 (`make eco_ci`): the patched model's tests, the four-state reset and partial-sum read checks on the patched
 RTL, and `signoff run signoff/dabih_spe_eco1.toml --only lock,design,bench,coverage,mutants`. `.ci/run` in a
-fresh clone of a307d14 with an empty HOME passed in 8 minutes 32 seconds, before the checks of release 1.2
-were added. The flow stops
+fresh clone of fb590e0 with an empty HOME passed in 19 minutes 4 seconds, and the CI of 9aef805 passed in 861 s;
+it was not run again on the commits of runs 27 and 28, whose changes are in the ECO's layout stages, which CI does
+not run. The flow stops
 on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or a supply pin on no net
 (`runs/06_flow_checks.rst`). `.ci/run` installs what it needs and calls it.
 
@@ -123,7 +181,7 @@ on a constraint that matches nothing, an unconstrained endpoint, an illegal macr
 | `make cts`, `make grt` | clock tree with setup and hold repair, global routing with repair |
 | `make route eco final gds views` | detailed routing, timing ECO, fill, GDS and hand-off views (LEF, netlist, SPEF, SDC of each mode, Liberty at SS, TT and FF) in `build/dabih_spe/views` |
 | `make eco_source eco_synth` | release 1.2: `eco/release_1_2.patch` applied to a copy of the RTL, model, bench and cases in `build/eco1/source`, and its synthesis |
-| `make eco_patch eco_repair eco_final eco_gds eco_views` | release 1.2's ECO on release 1.1's final database: the patch of gates, placed and routed incrementally (`7_patch.odb`), its timing repair on extracted wires (`7_repair.odb`), fill (`8_final.odb`, with the picture `reports/layout.png`), GDS and views in `build/eco1/views` |
+| `make eco_patch eco_repair eco_swap eco_final eco_gds eco_views` | release 1.2's ECO on release 1.1's final database: the patch of gates, proved on every point, placed and routed incrementally (`7_patch.odb`), its timing repair on extracted wires (`7_repair.odb`), a VT swap on the routed patch's extraction (`7_swap.odb`), fill (`8_final.odb`, with the picture `reports/layout.png`), GDS and views in `build/eco1/views` |
 | `make signoff` | a check of the tools, then everything above from a clean checkout (both releases), then `signoff run` on `signoff/dabih_spe.toml` and `signoff/dabih_spe_eco1.toml` and the project's own checks on both final databases (scan shift, four-state reset, layout targets, each with its bad-input test) |
 | `make ci` | the checks above |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
@@ -141,7 +199,7 @@ A stage reruns only when the content of its inputs changes. `build/` may be a li
 | `tb/`, `tests/` | top-level testbench, generated cases (release 1.2's in `tests/cases/eco1`), model tests (release 1.2's in `tests/eco1`), four-state reset bench, partial-sum read check, scan shift |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | Yosys and OpenROAD stage scripts, slice placement script and slice map |
-| `scripts/` | floorplan and scan check, layout target check, clock report, IR feed points and estimate, parasitic correlation |
+| `scripts/` | floorplan and scan check, layout target check, clock report, IR feed points and estimate, parasitic correlation, GDS digest without date stamps |
 | `eco/` | release 1.2: the patch of the RTL, model and bench, the stages of the ECO and its scripts (patch search, repair, picture) |
 | `signoff/` | sign-off configurations of releases 1.1 and 1.2, locked limits, open items |
 | `doc/` | plan, interface specification, design review, integration notes |
