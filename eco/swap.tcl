@@ -27,6 +27,9 @@ for {set round 0} {$round < 20} {incr round} {
             if {[get_property $pin is_port]} {
                 continue
             }
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
             set inst [get_cells -of_objects $pin]
             set name [get_full_name $inst]
             if {[dict exists $swapped $name]} {
@@ -43,14 +46,9 @@ for {set round 0} {$round < 20} {incr round} {
             if {$twin eq ""} {
                 continue
             }
-            set hold_ok 1
-            foreach output [get_pins -of_objects $inst -filter "direction == output"] {
-                set slack [get_property $output slack_min]
-                if {$slack ne "" && $slack < 10} {
-                    set hold_ok 0
-                }
-            }
-            if {!$hold_ok} {
+            # The output pin on the path has a vertex: its hold slack is read there.
+            set slack [get_property $pin slack_min]
+            if {$slack ne "" && $slack < 10} {
                 continue
             }
             replace_cell $inst [lindex $twin 0]
