@@ -21,6 +21,7 @@ set swapped {}
 set margin 10
 for {set round 0} {$round < 20} {incr round} {
     set count 0
+    set pending {}
     foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
@@ -51,10 +52,14 @@ for {set round 0} {$round < 20} {incr round} {
             if {$slack ne "" && $slack < 10} {
                 continue
             }
-            replace_cell $inst [lindex $twin 0]
             dict set swapped $name $master
-            incr count
+            dict set pending $name [lindex $twin 0]
         }
+    }
+    # A replacement invalidates the paths found, so the round's cells are swapped after them.
+    dict for {name twin} $pending {
+        replace_cell [get_cells $name] $twin
+        incr count
     }
     if {$count == 0} {
         break
