@@ -20,20 +20,18 @@ report_worst_slack -min
 set swapped {}
 set margin 10
 for {set round 0} {$round < 20} {incr round} {
-    set count 0
-    set pending {}
+    # The paths are read first: a hold query or a replacement invalidates them, and OpenSTA
+    # asserts when a stale path is read.
+    set candidates {}
     foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
-            if {[get_property $pin is_port]} {
-                continue
-            }
-            if {[get_property $pin direction] ne "output"} {
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
                 continue
             }
             set inst [get_cells -of_objects $pin]
             set name [get_full_name $inst]
-            if {[dict exists $swapped $name]} {
+            if {[dict exists $swapped $name] || [dict exists $candidates $name]} {
                 continue
             }
             set master [get_property $inst ref_name]
@@ -47,21 +45,25 @@ for {set round 0} {$round < 20} {incr round} {
             if {$twin eq ""} {
                 continue
             }
-            # The output pin on the path has a vertex: its hold slack is read there.
-            set slack [get_property $pin slack_min]
-            if {$slack ne "" && $slack < 10} {
-                continue
-            }
-            dict set swapped $name $master
-            dict set pending $name [lindex $twin 0]
+            dict set candidates $name [list [get_full_name $pin] $master [get_name [lindex $twin 0]]]
         }
     }
-    # A replacement invalidates the paths found, so the round's cells are swapped after them.
-    dict for {name twin} $pending {
-        replace_cell [get_cells $name] $twin
-        incr count
+    # A cell through which hold has under 10 ps is left, as the swap makes it faster.
+    set chosen {}
+    dict for {name entry} $candidates {
+        lassign $entry pin_name master twin
+        set slack [get_property [get_pins $pin_name] slack_min]
+        if {$slack ne "" && $slack < 10} {
+            continue
+        }
+        dict set chosen $name $entry
     }
-    if {$count == 0} {
+    dict for {name entry} $chosen {
+        lassign $entry pin_name master twin
+        replace_cell [get_cells $name] [get_lib_cells */$twin]
+        dict set swapped $name $master
+    }
+    if {[dict size $chosen] == 0} {
         break
     }
 }
