@@ -60,7 +60,7 @@ for {set round 0} {$round < 20} {incr round} {
     }
     dict for {name entry} $chosen {
         lassign $entry pin_name master twin
-        replace_cell [get_cells $name] [get_lib_cells */$twin]
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
         dict set swapped $name $master
     }
     if {[dict size $chosen] == 0} {
