@@ -347,5 +347,8 @@ simulated function equals a net that the copy needs, a buffer of the new netlist
 gate whose only load is an inverter of the patch takes its complement master (OR4 and its inverter become
 NOR4). A net that keeps its old gates and takes one more gate G(old, z) is preferred when z costs fewer cells
 than a copy of the new cone. The new cells are placed beside the pins that they drive with every other cell locked,
-sized and buffered with every cell and net of the start database untouchable, and routed incrementally, and
-the final stage places fill again.
+sized and buffered with every cell and net of the start database untouchable, and routed incrementally. The
+repair then works on the extraction: a start net that loads the patch and is near the slew limit gets a buffer
+in front of the patch's loads, and start cells on paths that still miss take their SLVT twins (same footprint
+and pins, so nothing moves and no wire changes). After the repair's own reroute, a last stage swaps cells on
+paths under 10 ps on the new extraction the same way (run 28), and the final stage places fill again.

@@ -26,8 +26,17 @@ How it ran
             buffer a net whose start loads are untouchable
   92c6e89   a buffer in front of the patch's loads on such a net: EST-0104, inconsistent
             parasitics once the netlist changed after the extraction was read
-  7bc70f6   the build that this record describes
+  7bc70f6   built; sign-off: setup/func/SS -10.6 ps (below)
+  841d686   the swap stage on the routed patch's extraction: OpenSTA asserted (a stale path read
+  e1bb07d   after a hold query or a replacement; three fixes of the stage's loop)
+  4ef5079
+  3562cb6   STA-0116: a twin's name matches one lib cell in each corner's Liberty
+  bec79cb   built and signed off (below); the release runs used 6323333, which adds its recorded
+            figures to runs/signoff.csv
   ========  ==================================================================================
+
+Each of these runs was ``make eco_gds eco_views`` and ``signoff run`` by hand from 841d686 on; ``make signoff``
+as a whole last ran at 7bc70f6, and was stopped there before its ECO part.
 
 Release 1.1 rebuilt unchanged
 -----------------------------
@@ -103,11 +112,38 @@ the skid register, with release 1.1's hold buffer hold958 (105 ps) at its end; t
 on the extraction from before its own reroute, and the late select's first AND is an LVT AND2x4 after its
 sizing. Sign-off read -10.6 ps.
 
-What was not done
------------------
+Release 1.2 at bec79cb
+----------------------
 
-Commit 841d686 adds a stage that swaps cells on paths under 10 ps to their SLVT twins on the routed patch's
-own extraction, leaving any cell with under 10 ps of hold (``eco_swap``). It was started in the clone after
-this sign-off and had not finished when this record was written. ``signoff run --release`` was not run on
-release 1.2, and with its cell goals open it cannot pass. The project's scan, four-state and layout checks were
-not run on the layout of 7bc70f6 (``make signoff`` was stopped before its ECO part to build the swap).
+The swap stage (``eco_swap``, eco/swap.tcl) extracts the repaired database and swaps cells on paths under
+10 ps of setup to their SLVT twins, leaving any cell with under 10 ps of hold. From ``logs/eco_swap.log``::
+
+    before the swap
+    worst slack max -10.63
+    worst slack min 5.58
+    vt swaps: 26
+    after the swap
+    worst slack max 15.05
+    worst slack min 5.58
+
+Its reading before the swap equals sign-off's (-10.6 ps). ``signoff run signoff/dabih_spe_eco1.toml --record
+--out build/signoff_eco1_record``::
+
+    PASS  slack        36 of 36 items passed   (setup/func/SS 0.015053 ns, u_psum_ram.u_psum_g1_h1/rdata_out[32]
+                                                to ...gen_pixel[3].update_q[28]_reg/D; hold/func/FF 0.005927 ns)
+    PASS  electrical   13 of 13 items passed   (worst slew 0.29 ns at SS, capacitance 16.9 fF)
+    PASS  clocks       10 of 10 items passed   (port_skew/func/SS 0.045661 ns, at most 0.04705)
+    PASS  equiv, rtl, gatesim, bench, coverage (100%), mutants (28 of 30), frozen (7 of 7), ir (VDD 1.17%,
+          VSS 1.47%), routing, drc, lvs, power (47.49 mW), sdc, constrained, exceptions, corners, parasitics
+    OPEN  goals        8 of 10 items passed    (cells_added 94, cells_removed 52; cells_moved 0, nets_rerouted 368)
+    SIGNOFF OPEN dabih_spe_eco1 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt,
+          levels, faults, record
+
+The figures that it recorded are committed in 6323333. The project's checks on that layout, run by hand with
+the commands of ``make eco_signoff``: SCAN PASS (8 chains) and its bad-input test PASS, FOURSTATE PASS at a
+1-cycle and a 4-cycle reset (control outputs), check_layout PASS (7 of 7), layout tests 11 passed.
+
+Release runs at 6323333
+-----------------------
+
+RELEASERUNS

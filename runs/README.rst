@@ -37,7 +37,7 @@ Run  Date        Commit   Stage reached        WNS (ps)   TNS (ps)  Hold   Overf
 25   2026-12-24  1c868e7  release 1.1          +5.6       0         +5.8   0         0    SIGNOFF PASS, --release
 26   2026-12-24  fb590e0  ECO of release 1.2   -2.7       -3.8      n/a    0         0    +60 cells, function lost
 27   2026-12-24  c56551a  ECO, full proof      +13.1      0         +5.9   0         0    +93 cells, 4 slew pins over
-28   2026-12-24  7bc70f6  clean build, 1.2     -10.6      -40.1     +5.9   0         0    +94 cells; 1.1 PASS again
+28   2026-12-24  bec79cb  clean build, 1.2     +15.1      0         +5.9   0         0    +94 cells; SIGNOFF OPEN
 ===  ==========  =======  ===================  =========  ========  =====  ========  ===  ============================
 
 Runs 08 to 10, 15 to 21 and 23 to 28 time with extracted or global-route parasitics as named in their records. Runs 10,

@@ -15,14 +15,14 @@ The routed picture of release 1.1 is runs/images/final_25.png.
 tagged `v1.1` (run 25). A clean checkout, built from commit 9aef805 and moved forward only through commits
 that change the ECO and the documents, rebuilt its databases unchanged, and `signoff run --release` on them at
 commit 0949b59 gave SIGNOFF PASS again (run 28). Release 1.2, opcode 4 as an ECO on release 1.1's routed
-database, is built and proved, but not signed off: its first clean-checkout sign-off failed SS setup by 10.6 ps on the late select path, and its cell goals are open (run 28). The RTL of release 1.1 is frozen (the plan, RTL freeze); release 1.2's
+database, is built, proved and passes every check of the `signoff` command but its two cell goals, which stay open after three attempts: SIGNOFF OPEN, so it is not signed off (run 28). The RTL of release 1.1 is frozen (the plan, RTL freeze); release 1.2's
 changes are the patch in `eco/`.
 
 ## Releases
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.2 (open) | 7bc70f6 | 28 | SIGNOFF FAIL: setup/func/SS -10.6 ps; goals cells_added 94 and cells_removed 52 open; 27 checks passed | opcode 4 clears the sticky error bits at a tile boundary, and the boundary fixes E1 to E3 of the design review; a patch of 94 cells on release 1.1's routed database |
+| 1.2 (open) | 6323333 (layout of bec79cb) | 28 | SIGNOFF OPEN, 28 passed, goals cells_added 94 and cells_removed 52 open; `--release`: RELEASE12 | opcode 4 clears the sticky error bits at a tile boundary, and the boundary fixes E1 to E3 of the design review; a patch of 94 cells on release 1.1's routed database |
 | 1.1 | 1c868e7 (`v1.1`); again at 0949b59 | 25, 28 | SIGNOFF PASS, `--release`, 29 passed | the timing ECO adds delay cells where the extraction reads hold under 5 ps after the repair (run 24): FF hold +5.8 ps, was +0.9 |
 | 1.0 | 40db60f (`v1.0`) | 23 | SIGNOFF PASS, `--release`, 29 passed | first release |
 
@@ -37,18 +37,17 @@ Run 25's own checksums were not kept, so the comparison with run 25 rests on its
 again (setup +5.6 ps, FF hold +5.8 ps, 47.5 mW).
 
 Release 1.2 (an ECO on release 1.1's routed database, `signoff/dabih_spe_eco1.toml`) is not signed off. The
-clean-checkout build of 7bc70f6 (run 28) gave a layout whose function passes every check: equivalence with the
-patched RTL's netlist and the RTL match (6 of 6 and 7 of 7), the gate-level bench (24 of 24, with the clear
-and boundary runs), bench, coverage (100%) and mutants (28 of 30); and frozen (no start cell moved, the 52
-removed gates listed), routing, DRC, LVS, IR, electrical, clocks (port register skew 45.7 ps of 47.05) and
-power pass. It fails setup at SS by 10.6 ps on the late select (`u_east_port.packet_slot[6]_reg` to
-`u_west_port.skid_data[14]_reg`, 6 endpoints, 40 ps in all), which the repair had read at +15 ps before its
-own reroute, and its goals of at most 60 cells added and 40 removed stay open at 94 and 52 after three
-attempts (signoff/pending). A stage that swaps cells on such paths to their SLVT twins on the routed patch's
-own extraction (`eco_swap`, commit 841d686) was written after that sign-off and had not finished when this
-was written; `signoff run --release` has not been run on release 1.2, and with the goals open it cannot pass.
-runs/27_eco_full_proof.rst and runs/28_release_1_2.rst give the patch, the proof, the repairs and what failed
-on the way.
+clean-checkout build of bec79cb (run 28) gives SIGNOFF OPEN: 28 checks pass and only the goals are open. Its
+function passes every check: equivalence with the patched RTL's netlist and the RTL match, the gate-level
+bench (24 of 24, with the clear and boundary runs), bench, coverage (100%) and mutants (28 of 30). Frozen
+(no start cell moved, the 52 removed gates listed), setup (+15.1 ps at SS), hold (+5.9 ps at FF), electrical,
+clocks (port register skew 45.7 ps of 47.05), IR, routing, DRC, LVS and power pass, and so do the project's
+scan shift, four-state reset and layout checks on its final database. The goals of at most 60 cells added
+and 40 removed stay open at 94 and 52 after three attempts (signoff/pending); `signoff run --release`, which
+allows nothing open, gave RELEASE12. The first clean build (7bc70f6) had missed setup by 10.6 ps on the late
+select, which the swap stage (`eco_swap`) closed by swapping 26 cells to their SLVT twins on the routed
+patch's own extraction. runs/27_eco_full_proof.rst and runs/28_release_1_2.rst give the patch, the proof,
+the repairs and what failed on the way.
 
 `signoff/pending` holds the two open rows of release 1.2 (cells added and removed) and none of release 1.1.
 
@@ -93,11 +92,11 @@ same database. The RTL has not changed since f74c763.
 | `make signoff` run time from a clean checkout | about 4 hours | SIGNOFF PASS after 71 min (2 h 8 min in run 21, on another machine) | run 25 | met |
 
 Release 1.2 beside release 1.1, from sign-off's runs on the clean-checkout build (run 28; release 1.2's layout
-of 7bc70f6, before the swap stage):
+of bec79cb):
 
 | Target | Limit | Release 1.1 (runs 25, 28) | Release 1.2 (run 28) | State of 1.2 |
 |---|---|---|---|---|
-| Setup at SS, func | slack at least 0 | +5.6 ps | -10.6 ps (late select, 6 endpoints) | missed |
+| Setup at SS, func | slack at least 0 | +5.6 ps | +15.1 ps (-10.6 ps before the swap stage) | met |
 | Hold, worst of SS, TT, FF | slack at least 0 | +5.8 ps at FF | +5.9 ps at FF, +11.0 ps at SS | met |
 | Slew, capacitance | Liberty limits | 289.8 ps, 16.6 fF | 290 ps, 17.0 fF | met |
 | Port register skew | at most 47.05 ps | 45.9 ps | 45.7 ps | met |
@@ -143,7 +142,8 @@ Known weaknesses:
   block close net its new function; the late select takes six inverters, as its registers give only QN.
 - Release 1.2's repair swapped 31 start cells in place to their SLVT twins on paths that the patch
   lengthens (error bit 3's, whose register is clocked 52 ps before the launching one), and put one buffer in
-  front of the patch's load on error_bits[4]'s QN (run 28). The swaps keep every place and wire.
+  front of the patch's load on error_bits[4]'s QN; the swap stage then swapped 26 more cells, patch or start,
+  on the late select's paths (run 28). The swaps keep every place and wire.
 - The patch search proves its patch itself (an ABC miter of the cut netlists, eco/netlist_patch.py). That proof
   was seen to fail on the 66-cell patch and to pass on release 1.1 against its own netlist; sign-off's
   equivalence check is the one that counts, and it passed on release 1.2 (run 28).
