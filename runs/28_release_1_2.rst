@@ -146,4 +146,4 @@ the commands of ``make eco_signoff``: SCAN PASS (8 chains) and its bad-input tes
 Release runs at 6323333
 -----------------------
 
-RELEASERUNS
+``signoff run --release`` on both configurations was started on 6323333 and had not finished when this was written.
