@@ -146,4 +146,18 @@ the commands of ``make eco_signoff``: SCAN PASS (8 chains) and its bad-input tes
 Release runs at 6323333
 -----------------------
 
-``signoff run --release`` on both configurations was started on 6323333 and had not finished when this was written.
+``signoff run signoff/dabih_spe.toml --release --out build/signoff_release_11b``::
+
+    SIGNOFF PASS dabih_spe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/dabih_spe_eco1.toml --release --out build/signoff_release_eco1``::
+
+    FAIL  goals        8 of 10 items passed
+            fail cells_added: 94 (at most 60) [open: ...]
+            fail cells_removed: 52 (at most 40) [open: ...]
+    SIGNOFF FAIL dabih_spe_eco1 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt,
+          levels, faults
+
+A release run allows nothing open, so the two pending goals fail it; every other check passed, the record
+check among them against the figures of 6323333. Release 1.2 is therefore not signed off. Its layout is
+final as far as the checks go, and the views and GDS of bec79cb are in ``build/eco1``.

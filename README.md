@@ -13,8 +13,8 @@ The routed picture of release 1.1 is runs/images/final_25.png.
 
 **Status: release 1.1 is signed off (SIGNOFF PASS); release 1.2 is not.** Release 1.1's commit is 1c868e7,
 tagged `v1.1` (run 25). A clean checkout, built from commit 9aef805 and moved forward only through commits
-that change the ECO and the documents, rebuilt its databases unchanged, and `signoff run --release` on them at
-commit 0949b59 gave SIGNOFF PASS again (run 28). Release 1.2, opcode 4 as an ECO on release 1.1's routed
+that change the ECO and the documents, rebuilt its databases unchanged, and `signoff run --release` on them gave SIGNOFF
+PASS again at commits 0949b59 and 6323333 (29 passed, run 28). Release 1.2, opcode 4 as an ECO on release 1.1's routed
 database, is built, proved and passes every check of the `signoff` command but its two cell goals, which stay open after three attempts: SIGNOFF OPEN, so it is not signed off (run 28). The RTL of release 1.1 is frozen (the plan, RTL freeze); release 1.2's
 changes are the patch in `eco/`.
 
@@ -22,8 +22,8 @@ changes are the patch in `eco/`.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.2 (open) | 6323333 (layout of bec79cb) | 28 | SIGNOFF OPEN, 28 passed, goals cells_added 94 and cells_removed 52 open; `--release` run started, result below if finished | opcode 4 clears the sticky error bits at a tile boundary, and the boundary fixes E1 to E3 of the design review; a patch of 94 cells on release 1.1's routed database |
-| 1.1 | 1c868e7 (`v1.1`); again at 0949b59 | 25, 28 | SIGNOFF PASS, `--release`, 29 passed | the timing ECO adds delay cells where the extraction reads hold under 5 ps after the repair (run 24): FF hold +5.8 ps, was +0.9 |
+| 1.2 (open) | 6323333 (layout of bec79cb) | 28 | SIGNOFF OPEN, 28 passed, goals cells_added 94 and cells_removed 52 open; `--release`: SIGNOFF FAIL, 29 passed, failed only goals | opcode 4 clears the sticky error bits at a tile boundary, and the boundary fixes E1 to E3 of the design review; a patch of 94 cells on release 1.1's routed database |
+| 1.1 | 1c868e7 (`v1.1`); again at 0949b59 and 6323333 | 25, 28 | SIGNOFF PASS, `--release`, 29 passed | the timing ECO adds delay cells where the extraction reads hold under 5 ps after the repair (run 24): FF hold +5.8 ps, was +0.9 |
 | 1.0 | 40db60f (`v1.0`) | 23 | SIGNOFF PASS, `--release`, 29 passed | first release |
 
 Signed off at 1c868e7: the flat block at 941 ps in the `func` and `shift` modes at SS, TT and FF, with every
@@ -44,7 +44,7 @@ bench (24 of 24, with the clear and boundary runs), bench, coverage (100%) and m
 clocks (port register skew 45.7 ps of 47.05), IR, routing, DRC, LVS and power pass, and so do the project's
 scan shift, four-state reset and layout checks on its final database. The goals of at most 60 cells added
 and 40 removed stay open at 94 and 52 after three attempts (signoff/pending); `signoff run --release`, which
-allows nothing open, was started on 6323333 and had not finished when this was written. The first clean build (7bc70f6) had missed setup by 10.6 ps on the late
+allows nothing open, gave SIGNOFF FAIL on 6323333 (29 passed; failed: goals). The first clean build (7bc70f6) had missed setup by 10.6 ps on the late
 select, which the swap stage (`eco_swap`) closed by swapping 26 cells to their SLVT twins on the routed
 patch's own extraction. runs/27_eco_full_proof.rst and runs/28_release_1_2.rst give the patch, the proof,
 the repairs and what failed on the way.
