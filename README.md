@@ -169,8 +169,9 @@ and the layout check's tests on damaged copies of the placed database, and then 
 1.2 (`make eco_ci`): the patched model's tests, the four-state reset and partial-sum read checks on the patched
 RTL, and `signoff run signoff/dabih_spe_eco1.toml --only lock,design,bench,coverage,mutants`. `.ci/run` in a
 fresh clone of fb590e0 with an empty HOME passed in 19 minutes 4 seconds, and the CI of 9aef805 passed in 861 s;
-it was not run again on the commits of runs 27 and 28, whose changes are in the ECO's layout stages, which CI does
-not run. The flow stops
+it was not run again on the commits of runs 27 and 28. Their changes are in the ECO's layout stages, which CI does
+not run, and in signoff/dabih_spe_eco1.toml and signoff/pending, which CI's sign-off run reads; release 1.2's
+clean build ran bench, coverage and mutants with them (run 28). The flow stops
 on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or a supply pin on no net
 (`runs/06_flow_checks.rst`). `.ci/run` installs what it needs and calls it.
 
