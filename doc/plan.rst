@@ -342,11 +342,20 @@ free variables flipped, so that the search sees the rare decode on more than one
 a fresh random set joins likewise with 63 neighbours. The second routed ECO was proved only on the points that
 the patch reaches, and it lost the clear of four error bits whose old gates the patch did not touch (run 27).
 The same check proves release 1.1's final database equal to its synthesised netlist on all 7,634 points in
-about two minutes. The patch is kept small in three ways: a net of the database is reused wherever its
+about two minutes. The patch is kept small in several ways: a net of the database is reused wherever its
 simulated function equals a net that the copy needs, a buffer of the new netlist is not copied, and a copied
 gate whose only load is an inverter of the patch takes its complement master (OR4 and its inverter become
-NOR4). A net that keeps its old gates and takes one more gate G(old, z) is preferred when z costs fewer cells
-than a copy of the new cone. The new cells are placed beside the pins that they drive with every other cell locked,
+NOR4). Each changed net takes the cheapest of: the inverse of a net that the patch already drives; its old
+gates and one correcting cell, G(old, z) or a cell of two levels such as old & (a | b) (OA21) or old | a & b
+(AO21), whose inputs are nets of the new cone or any net of the database; its old gates behind a register
+output that passes one gate (the error bits' clear); the late select with the old function where the select is
+low; or a copy of the new cone. The old gates of a changed net are judged with the new values of the changed
+nets ahead of them, as they compute in the patched database: until run 28 they were judged with the old values,
+so error bit 3's old gates behind the block close looked wrong and the search copied its list count compare
+(28 cells). A correction that rests on fewer than 16 states where it changes the value reads only nets of the
+new cone, as the database's tens of thousands of nets can match a few states by chance. The late select is
+always copied beside its registers (run 29's first patch reused database nets across the die for it and read
+-346 ps at placement). The new cells are placed beside the pins that they drive with every other cell locked,
 sized and buffered with every cell and net of the start database untouchable, and routed incrementally. The
 repair then works on the extraction: a start net that loads the patch and is near the slew limit gets a buffer
 in front of the patch's loads, and start cells on paths that still miss take their SLVT twins (same footprint

@@ -14,33 +14,33 @@ gds = "build/eco1/8_final.gds"
 [frozen]
 start = "build/dabih_spe/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The patch gives 15 nets of the start database a new driver, and the 52 gates below then
+# The patch gives 15 nets of the start database a new driver, and the 33 gates below then
 # drive nothing (eco/patch.py lists them in reports/patch.log as removed):
 # - the error bits' next state, where opcode 4 was unknown and set error bit 1 and nothing cleared
 #   the bits (bits 0, 1, 2, 4 and 5) (7):
 #   _078764_ _078872_ _078873_ _078874_ _078875_ _103757_ _103758_
-# - error bit 3's next state with its list count compare, which reads the block close that the
-#   boundary hold changes; the patch copies the new netlist's compare in its place (28):
-#   _078765_ _078766_ _078778_ _078780_ _078781_ _078782_ _078783_ _078784_ _078795_ _078796_
-#   _078797_ _078798_ _078800_ _078801_ _078802_ _078803_ _078804_ _078806_ _078807_ _078808_
-#   _078809_ _078810_ _078811_ _078812_ _078858_ _078859_ _078861_ _078862_
-# - the configuration opcode decode, which took opcodes 1 and 2 as the only setting beats (2):
-#   _059395_ _059397_
+# - the gates between error bit 3's register and its next state, which the patch copies with the
+#   clear gated in at the register output (3):
+#   _078765_ _078766_ _078862_
+# - the configuration opcode decode, which took opcodes 1 and 2 as the only setting beats (5):
+#   _059391_ _059392_ _059395_ _059396_ _059397_
 # - the west port's boundary decode, which took a setting or status beat and loaded the head
 #   register without waiting for the previous tile and a status packet (12):
 #   _059406_ _059408_ _059409_ _059420_ _059421_ _059422_ _059423_ _059424_ _059428_ _059429_
 #   _059431_ _059432_
+# - the hand-over of entry beats, which now wait at a boundary while a status packet is pending
+#   or in the east port's slot stages (3):
+#   _059413_ _059418_ _079570_
 # - the tile end, which now waits while an entry loader holds words (2):
 #   _103849_ _103850_
 # - the status request, which now waits at a boundary (1):
 #   _088714_
 except = ["_078764_", "_078872_", "_078873_", "_078874_", "_078875_", "_103757_", "_103758_",
-          "_078765_", "_078766_", "_078778_", "_078780_", "_078781_", "_078782_", "_078783_",
-          "_078784_", "_078795_", "_078796_", "_078797_", "_078798_", "_078800_", "_078801_",
-          "_078802_", "_078803_", "_078804_", "_078806_", "_078807_", "_078808_", "_078809_",
-          "_078810_", "_078811_", "_078812_", "_078858_", "_078859_", "_078861_", "_078862_",
-          "_059395_", "_059397_", "_059406_", "_059408_", "_059409_", "_059420_", "_059421_",
-          "_059422_", "_059423_", "_059424_", "_059428_", "_059429_", "_059431_", "_059432_",
+          "_078765_", "_078766_", "_078862_",
+          "_059391_", "_059392_", "_059395_", "_059396_", "_059397_",
+          "_059406_", "_059408_", "_059409_", "_059420_", "_059421_", "_059422_", "_059423_",
+          "_059424_", "_059428_", "_059429_", "_059431_", "_059432_",
+          "_059413_", "_059418_", "_079570_",
           "_103849_", "_103850_", "_088714_"]
 reason = "release 1.2 changes the function by a patch of gates on the routed database of release 1.1; the gates under except are those whose function the patch replaces and that then drive nothing"
 

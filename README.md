@@ -49,7 +49,14 @@ select, which the swap stage (`eco_swap`) closed by swapping 26 cells to their S
 patch's own extraction. runs/27_eco_full_proof.rst and runs/28_release_1_2.rst give the patch, the proof,
 the repairs and what failed on the way.
 
-`signoff/pending` holds the two open rows of release 1.2 (cells added and removed) and none of release 1.1.
+Run 29 changes release 1.2's patch search (eco/netlist_patch.py): the old gates of a changed net are now
+judged with the patched values ahead of them, and a changed net can keep its old gates behind one correcting
+cell. The patch stage of run 29 proved a patch of 64 cells that removes 33 (92 and 52 in run 28), and read
+-0.01 ps at placement after sizing; its clean-checkout rebuild and sign-off are under way, so the release 1.2
+figures in this file are still run 28's, from the patch of bec79cb.
+
+`signoff/pending` holds the open row of release 1.2 (cells added, 64 in run 29's patch against at most 60) and
+none of release 1.1. The goal of at most 40 cells removed is met by run 29's patch (33).
 
 `make signoff` (or `make views` after the layout stages) puts release 1.1's hand-off views in
 `build/dabih_spe/views`: the abstract `dabih_spe.lef`, the netlist `dabih_spe.v`, the parasitics
