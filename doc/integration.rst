@@ -27,13 +27,13 @@ the packet then shows every error of the tiles before it, and the clear removes 
 The change is an engineering change order on the routed database of release 1.1. The pins, their order, the
 outline, the power grid, the clock tree and the place of every cell of release 1.1 stay as they are, and the
 patch adds no register; the start cells on paths that the patch lengthens were swapped in place to their SLVT
-twins, which have the same footprint and pins (run 28). So the floorplan, pins, power grid, clock, reset, scan order and packet sections below
+twins, which have the same footprint and pins (runs 28 and 29). So the floorplan, pins, power grid, clock, reset, scan order and packet sections below
 hold for both releases. The views of release 1.2 have the same names as those of 1.1 and are written to
 ``build/eco1/views``; its layout is ``build/eco1/8_final.gds``, and its scan order,
 ``build/eco1/reports/scan_chains.tsv``, is release 1.1's. The tables below give release 1.1's figures; release
-1.2's sign-off on the layout of bec79cb (run 28) read setup +15.1 ps at SS, hold +5.9 ps at FF, port register
-skew 45.7 ps, IR drop 1.17% (VDD) and 1.47% (VSS) and 47.5 mW on the workload. Release 1.2 is not signed off:
-its two cell goals are open (README).
+1.2's sign-off on the clean-checkout build of 5ed2995 (run 29) read setup +14.1 ps at SS, hold +5.6 ps at FF,
+port register skew 46.0 ps, IR drop 1.17% (VDD) and 1.47% (VSS) and 47.5 mW on the workload. Release 1.2 is not
+signed off: its goal of at most 60 cells added is open at 65 (README).
 
 Release 1.1 and entry beats among the last activation beats. In release 1.1 the 16th activation beat of a
 tile's last block is always a tile boundary, even when entry beats of the next tile were sent among that block's

@@ -7,16 +7,20 @@ groups of four lanes each work through one output channel at a time, 32 multiply
 activation window and lane registers placed in 32 bit slices. The block is implemented flat on ASAP7 at 941 ps
 (1.0625 GHz) with eight SRAM macros.
 
-![Final database of release 1.2 (run 28): cells by threshold voltage, the eight SRAM macros named, the cells of the opcode 4 ECO in green; drawn by eco/picture.py in the final stage](runs/images/layout_28.png)
+![Final database of release 1.2 (run 29): cells by threshold voltage, the eight SRAM macros named, the cells of the opcode 4 ECO in green; drawn by eco/picture.py in the final stage](runs/images/layout_29.png)
 
 The routed picture of release 1.1 is runs/images/final_25.png.
 
 **Status: release 1.1 is signed off (SIGNOFF PASS); release 1.2 is not.** Release 1.1's commit is 1c868e7,
-tagged `v1.1` (run 25). A clean checkout, built from commit 9aef805 and moved forward only through commits
-that change the ECO and the documents, rebuilt its databases unchanged, and `signoff run --release` on them gave SIGNOFF
-PASS again at commits 0949b59 and 6323333 (29 passed, run 28). Release 1.2, opcode 4 as an ECO on release 1.1's routed
-database, is built, proved and passes every check of the `signoff` command but its two cell goals, which stay open after three attempts: SIGNOFF OPEN, so it is not signed off (run 28). The RTL of release 1.1 is frozen (the plan, RTL freeze); release 1.2's
-changes are the patch in `eco/`.
+tagged `v1.1` (run 25). Release 1.2, opcode 4 as an ECO on release 1.1's routed database, passes every check
+of the `signoff` command but one goal: its patch adds 65 cells against at most 60, after four attempts
+(runs 26, 27 and 29), so it is SIGNOFF OPEN and not signed off. The figures of both releases in this file
+come from one `make signoff` of commit 5ed2995 in a clean checkout (run 29): release 1.1 SIGNOFF PASS (29
+passed), release 1.2 SIGNOFF OPEN (29 passed, goals open), and the project's scan, four-state and layout
+checks passed on both final databases. That checkout's release 1.1 stages had been built from an empty
+folder at 9aef805 and were found up to date, as their inputs have not changed since (run 28 showed the
+rebuild equal to the working tree's byte for byte). The RTL of release 1.1 is frozen (the plan, RTL freeze);
+release 1.2's changes are the patch in `eco/`.
 
 ## Releases
 
@@ -37,26 +41,29 @@ Run 25's own checksums were not kept, so the comparison with run 25 rests on its
 again (setup +5.6 ps, FF hold +5.8 ps, 47.5 mW).
 
 Release 1.2 (an ECO on release 1.1's routed database, `signoff/dabih_spe_eco1.toml`) is not signed off. The
-clean-checkout build of bec79cb (run 28) gives SIGNOFF OPEN: 28 checks pass and only the goals are open. Its
-function passes every check: equivalence with the patched RTL's netlist and the RTL match, the gate-level
-bench (24 of 24, with the clear and boundary runs), bench, coverage (100%) and mutants (28 of 30). Frozen
-(no start cell moved, the 52 removed gates listed), setup (+15.1 ps at SS), hold (+5.9 ps at FF), electrical,
-clocks (port register skew 45.7 ps of 47.05), IR, routing, DRC, LVS and power pass, and so do the project's
-scan shift, four-state reset and layout checks on its final database. The goals of at most 60 cells added
-and 40 removed stay open at 94 and 52 after three attempts (signoff/pending); `signoff run --release`, which
-allows nothing open, gave SIGNOFF FAIL on 6323333 (29 passed; failed: goals). The first clean build (7bc70f6) had missed setup by 10.6 ps on the late
-select, which the swap stage (`eco_swap`) closed by swapping 26 cells to their SLVT twins on the routed
-patch's own extraction. runs/27_eco_full_proof.rst and runs/28_release_1_2.rst give the patch, the proof,
-the repairs and what failed on the way.
+clean-checkout `make signoff` of 5ed2995 (run 29) gives SIGNOFF OPEN: 29 checks pass and only the goals are
+open. Its function passes every check: equivalence with the patched RTL's netlist and the RTL match, the
+gate-level bench (24 of 24, with the clear and boundary runs), bench, coverage (100% of lines and branches)
+and mutants (28 of 30). Frozen (no start cell moved, the 33 removed gates listed), setup (+14.1 ps at SS),
+hold (+5.6 ps at FF), electrical (worst slew 290 ps of 320), clocks (port register skew 46.0 ps of 47.05),
+IR (VDD 1.17%, VSS 1.47%), routing, DRC, LVS and power (47.49 mW) pass, and so do the project's scan shift,
+four-state reset and layout checks on its final database. Of the ECO's own goals, cells removed (33, at most
+40), start cells moved (0) and nets rerouted (290, at most 400) are met; cells added stays open at 65 against
+at most 60 after four attempts (signoff/pending): the patch has 64 cells, and the repair put one buffer in
+front of the patch's load on error_bits[4]'s QN. The release runs (`signoff run --release`) on both configurations at the commit that records these figures
+are under way (run 29).
 
-Run 29 changes release 1.2's patch search (eco/netlist_patch.py): the old gates of a changed net are now
-judged with the patched values ahead of them, and a changed net can keep its old gates behind one correcting
-cell. The patch stage of run 29 proved a patch of 64 cells that removes 33 (92 and 52 in run 28), and read
--0.01 ps at placement after sizing; its clean-checkout rebuild and sign-off are under way, so the release 1.2
-figures in this file are still run 28's, from the patch of bec79cb.
+The patch search of run 29 judges the old gates of a changed net with the patched values ahead of them (up to
+run 28 it judged them with their old inputs, and so copied error bit 3's list count compare, 28 cells), and
+lets a changed net keep its old gates behind one correcting cell. The patch fell from 92 cells to 64 and its
+removals from 52 to 33. What remains is a copy of the head-advance decode (39 cells, of which 12 are the late
+select over six status slots whose registers give only QN), the clear of six error bits (15) and the tile
+end's test that both entry loaders are empty (10, an AND of 22 register bits). A fifth attempt, which gave
+the clear priority over an error in the same cycle in the RTL (a cycle that cannot occur), reached 61 cells
+and was not taken. runs/27_eco_full_proof.rst, runs/28_release_1_2.rst and runs/29_eco_patch_search.rst give
+the patches, the proofs, the repairs and what failed on the way.
 
-`signoff/pending` holds the open row of release 1.2 (cells added, 64 in run 29's patch against at most 60) and
-none of release 1.1. The goal of at most 40 cells removed is met by run 29's patch (33).
+`signoff/pending` holds the open row of release 1.2 (cells added) and none of release 1.1.
 
 `make signoff` (or `make views` after the layout stages) puts release 1.1's hand-off views in
 `build/dabih_spe/views`: the abstract `dabih_spe.lef`, the netlist `dabih_spe.v`, the parasitics
@@ -98,25 +105,24 @@ same database. The RTL has not changed since f74c763.
 | Testbench, coverage, mutants | pass, 90%, 85% and 70% | 10 runs pass, 100% lines and branches, 29/30 and 20/20 | run 25 | met |
 | `make signoff` run time from a clean checkout | about 4 hours | SIGNOFF PASS after 71 min (2 h 8 min in run 21, on another machine) | run 25 | met |
 
-Release 1.2 beside release 1.1, from sign-off's runs on the clean-checkout build (run 28; release 1.2's layout
-of bec79cb):
+Release 1.2 beside release 1.1, from sign-off's runs in the clean-checkout `make signoff` of 5ed2995 (run 29):
 
-| Target | Limit | Release 1.1 (runs 25, 28) | Release 1.2 (run 28) | State of 1.2 |
+| Target | Limit | Release 1.1 (runs 25, 28, 29) | Release 1.2 (run 29) | State of 1.2 |
 |---|---|---|---|---|
-| Setup at SS, func | slack at least 0 | +5.6 ps | +15.1 ps (-10.6 ps before the swap stage) | met |
-| Hold, worst of SS, TT, FF | slack at least 0 | +5.8 ps at FF | +5.9 ps at FF, +11.0 ps at SS | met |
-| Slew, capacitance | Liberty limits | 289.8 ps, 16.6 fF | 290 ps, 17.0 fF | met |
-| Port register skew | at most 47.05 ps | 45.9 ps | 45.7 ps | met |
+| Setup at SS, func | slack at least 0 | +5.6 ps | +14.1 ps (-14.1 ps before the swap stage) | met |
+| Hold, worst of SS, TT, FF | slack at least 0 | +5.8 ps at FF | +5.6 ps at FF, +11.6 ps at SS | met |
+| Slew, capacitance | Liberty limits | 289.8 ps, 16.6 fF | 290 ps, 16.4 fF | met |
+| Port register skew | at most 47.05 ps | 45.9 ps | 46.0 ps | met |
 | IR drop | at most 3% | VDD 1.17%, VSS 1.47% | VDD 1.17%, VSS 1.47% | met |
-| Routing, DRC, LVS | clean | clean | clean | met |
+| Routing, DRC, LVS | clean | clean | clean (0 router markers, 592.3 mm of wire) | met |
 | Equivalence, RTL match, gate-level bench | pass | pass | pass (patched RTL; clear and boundary runs included) | met |
 | Bench, coverage, mutants | pass, 90%, 85% | 10 runs, 100%, 29/30 | 12 runs, 100% lines and branches, 28/30 | met |
 | Throughput, latency, spread | 0.95, 12, 0 | 0.973, 9, 0 | 0.973, 9, 0 | met |
 | Power on the workload | report | 47.5 mW | 47.5 mW | reported |
-| ECO cells added | at most 60 | n/a | 94 | open (pending) |
-| ECO cells removed | at most 40 | n/a | 52 | open (pending) |
-| ECO start cells moved | 0 | n/a | 0 | met |
-| ECO nets rerouted | at most 400 | n/a | 368 | met |
+| ECO cells added | at most 60 | n/a | 65 (64 in the patch, 1 buffer of the repair) | open (pending) |
+| ECO cells removed | at most 40 | n/a | 33 | met |
+| ECO start cells moved | 0 | n/a | 0 (56 start cells resized in place, the VT swaps of the repair and swap stages) | met |
+| ECO nets rerouted | at most 400 | n/a | 290 | met |
 | Frozen ports, pins, pin order, outline, placement, clock tree | no change | n/a | no change | met |
 
 How the open items of run 10 were closed is in runs 12 to 19: the top power grid is laid out against the bump
@@ -143,17 +149,21 @@ Known weaknesses:
   for the nets that the slew repair split (run 24), so it can add a delay cell that is not needed.
 - A placement density of 0.56 gave 11.5 ps more setup slack at global routing than the 0.62 used (run 15); it was
   not routed.
-- Release 1.2's patch is larger than its goals: 94 cells added (at most 60) and 52 removed (at most 40),
-  after three attempts (runs 26 and 27). Error bit 3's next state changes through its list count compare as
-  well as the clear, and the patch search copies that compare (28 cells) instead of giving the database's
-  block close net its new function; the late select takes six inverters, as its registers give only QN.
-- Release 1.2's repair swapped 31 start cells in place to their SLVT twins on paths that the patch
-  lengthens (error bit 3's, whose register is clocked 52 ps before the launching one), and put one buffer in
-  front of the patch's load on error_bits[4]'s QN; the swap stage then swapped 26 more cells, patch or start,
-  on the late select's paths (run 28). The swaps keep every place and wire.
+- Release 1.2's patch is larger than its goal: 65 cells added (at most 60) after four attempts (runs 26, 27
+  and 29). The copy of the head-advance decode (39 cells) carries the late select, whose six status-slot
+  registers give only QN (six inverters), and the tile end's test that both entry loaders are empty is an AND
+  of 22 register bits (10 cells). The patch search corrects one net at a time, cheapest first; it does not
+  optimise the cells that several changed nets share.
+- Release 1.2's repair swapped 33 start cells in place to their SLVT twins on paths that the patch
+  lengthens, and put one buffer in front of the patch's load on error_bits[4]'s QN; the swap stage then
+  swapped 28 more cells, patch or start, on the late select's paths (run 29). The swaps keep every place and
+  wire.
+- A correction of run 29's search that reads a net of the start database far from its loads lengthens wires;
+  the first search of run 29, which also built the late select from such nets, read -346 ps at placement.
+  The late select is now always copied beside its registers, and the built patch read -0.01 ps at placement.
 - The patch search proves its patch itself (an ABC miter of the cut netlists, eco/netlist_patch.py). That proof
   was seen to fail on the 66-cell patch and to pass on release 1.1 against its own netlist; sign-off's
-  equivalence check is the one that counts, and it passed on release 1.2 (run 28).
+  equivalence check is the one that counts, and it passed on release 1.2 (runs 28 and 29).
 - E4 of the design review (a sum beat loaded 10 cycles late when two entry beats of group 0 come directly ahead
   of a C = 1 tile's 16th activation beat) holds for both releases; the interface states it.
 - Icarus Verilog 12 (in /usr/bin) cannot run the kit's clock-gate model; the benches need version 13, first on PATH.
@@ -175,10 +185,10 @@ synthesis through placement repair, `signoff run --early` on the placed database
 and the layout check's tests on damaged copies of the placed database, and then the function checks of release
 1.2 (`make eco_ci`): the patched model's tests, the four-state reset and partial-sum read checks on the patched
 RTL, and `signoff run signoff/dabih_spe_eco1.toml --only lock,design,bench,coverage,mutants`. `.ci/run` in a
-fresh clone of fb590e0 with an empty HOME passed in 19 minutes 4 seconds, and the CI of 9aef805 passed in 861 s;
-it was not run again on the commits of runs 27 and 28. Their changes are in the ECO's layout stages, which CI does
-not run, and in signoff/dabih_spe_eco1.toml and signoff/pending, which CI's sign-off run reads; release 1.2's
-clean build ran bench, coverage and mutants with them (run 28). The flow stops
+fresh clone of fb590e0 with an empty HOME passed in 19 minutes 4 seconds, and the CI of 6bb782a (the last
+commit of run 28) passed in 960 s. Run 29 changes the ECO's patch search, which CI does not run, and
+signoff/dabih_spe_eco1.toml and signoff/pending, which CI's sign-off run reads; release 1.2's clean build ran
+bench, coverage and mutants with them (run 29). The flow stops
 on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or a supply pin on no net
 (`runs/06_flow_checks.rst`). `.ci/run` installs what it needs and calls it.
 
