@@ -164,3 +164,26 @@ Figures recorded
 layout: SIGNOFF OPEN (28 passed; open: goals; record not applicable), 18 figures written to runs/signoff.csv
 (setup 0.014079 ns, hold 0.00561 ns, 47.4864 mW, 592,277 um of wire, cell area 8,671.7 um2), which replace run
 28's rows of release 1.2.
+
+Release runs at 0331b5b
+-----------------------
+
+In the clone, fast-forwarded from 5ed2995 to 0331b5b (which changes only runs/signoff.csv, signoff/pending and
+documents; no stage input). ``signoff run signoff/dabih_spe.toml --release --out build/signoff_release_11_r29``::
+
+    SIGNOFF PASS dabih_spe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/dabih_spe_eco1.toml --release --out build/signoff_release_eco1_r29``::
+
+    FAIL  goals        9 of 10 items passed
+            fail cells_added: 65 (at most 60) [open: ...]
+    PASS  record       20 of 20 items passed
+    SIGNOFF FAIL dabih_spe_eco1 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt,
+          levels, faults
+
+A release run allows nothing open, so the pending goal fails it; every other check passed, the record check
+among them against the figures recorded above. Release 1.2 is therefore not signed off; its views and GDS
+are those of 5ed2995's build in ``build/eco1``.
+
+Not done in this run: the hand-off views of release 1.2 were not compared with run 28's (the patch changed),
+and CI was not run by hand on 5ed2995 or later.

@@ -13,7 +13,7 @@ The routed picture of release 1.1 is runs/images/final_25.png.
 
 **Status: release 1.1 is signed off (SIGNOFF PASS); release 1.2 is not.** Release 1.1's commit is 1c868e7,
 tagged `v1.1` (run 25). Release 1.2, opcode 4 as an ECO on release 1.1's routed database, passes every check
-of the `signoff` command but one goal: its patch adds 65 cells against at most 60, after four attempts
+of the `signoff` command but one goal: its patch adds 65 cells against at most 60, after five attempts
 (runs 26, 27 and 29), so it is SIGNOFF OPEN and not signed off. The figures of both releases in this file
 come from one `make signoff` of commit 5ed2995 in a clean checkout (run 29): release 1.1 SIGNOFF PASS (29
 passed), release 1.2 SIGNOFF OPEN (29 passed, goals open), and the project's scan, four-state and layout
@@ -26,8 +26,8 @@ release 1.2's changes are the patch in `eco/`.
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.2 (open) | 6323333 (layout of bec79cb) | 28 | SIGNOFF OPEN, 28 passed, goals cells_added 94 and cells_removed 52 open; `--release`: SIGNOFF FAIL, 29 passed, failed only goals | opcode 4 clears the sticky error bits at a tile boundary, and the boundary fixes E1 to E3 of the design review; a patch of 94 cells on release 1.1's routed database |
-| 1.1 | 1c868e7 (`v1.1`); again at 0949b59 and 6323333 | 25, 28 | SIGNOFF PASS, `--release`, 29 passed | the timing ECO adds delay cells where the extraction reads hold under 5 ps after the repair (run 24): FF hold +5.8 ps, was +0.9 |
+| 1.2 (open) | 0331b5b (layout of 5ed2995) | 29 | SIGNOFF OPEN, 29 passed, goal cells_added 65 (at most 60) open; `--release`: SIGNOFF FAIL, 29 passed, failed only goals | opcode 4 clears the sticky error bits at a tile boundary, and the boundary fixes E1 to E3 of the design review; a patch of 64 cells and one repair buffer on release 1.1's routed database |
+| 1.1 | 1c868e7 (`v1.1`); again at 0949b59, 6323333 and 0331b5b | 25, 28, 29 | SIGNOFF PASS, `--release`, 29 passed | the timing ECO adds delay cells where the extraction reads hold under 5 ps after the repair (run 24): FF hold +5.8 ps, was +0.9 |
 | 1.0 | 40db60f (`v1.0`) | 23 | SIGNOFF PASS, `--release`, 29 passed | first release |
 
 Signed off at 1c868e7: the flat block at 941 ps in the `func` and `shift` modes at SS, TT and FF, with every
@@ -49,9 +49,9 @@ hold (+5.6 ps at FF), electrical (worst slew 290 ps of 320), clocks (port regist
 IR (VDD 1.17%, VSS 1.47%), routing, DRC, LVS and power (47.49 mW) pass, and so do the project's scan shift,
 four-state reset and layout checks on its final database. Of the ECO's own goals, cells removed (33, at most
 40), start cells moved (0) and nets rerouted (290, at most 400) are met; cells added stays open at 65 against
-at most 60 after four attempts (signoff/pending): the patch has 64 cells, and the repair put one buffer in
-front of the patch's load on error_bits[4]'s QN. The release runs (`signoff run --release`) on both configurations at the commit that records these figures
-are under way (run 29).
+at most 60 after five attempts (signoff/pending): the patch has 64 cells, and the repair put one buffer in
+front of the patch's load on error_bits[4]'s QN. `signoff run --release`, which allows nothing open, gave SIGNOFF FAIL on 0331b5b,
+the commit that records these figures (29 passed; failed: goals, the cells added alone).
 
 The patch search of run 29 judges the old gates of a changed net with the patched values ahead of them (up to
 run 28 it judged them with their old inputs, and so copied error bit 3's list count compare, 28 cells), and
@@ -149,7 +149,7 @@ Known weaknesses:
   for the nets that the slew repair split (run 24), so it can add a delay cell that is not needed.
 - A placement density of 0.56 gave 11.5 ps more setup slack at global routing than the 0.62 used (run 15); it was
   not routed.
-- Release 1.2's patch is larger than its goal: 65 cells added (at most 60) after four attempts (runs 26, 27
+- Release 1.2's patch is larger than its goal: 65 cells added (at most 60) after five attempts (runs 26, 27
   and 29). The copy of the head-advance decode (39 cells) carries the late select, whose six status-slot
   registers give only QN (six inverters), and the tile end's test that both entry loaders are empty is an AND
   of 22 register bits (10 cells). The patch search corrects one net at a time, cheapest first; it does not
