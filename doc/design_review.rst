@@ -67,7 +67,7 @@ Serious findings
      - A beat is offered in the first cycle after reset ends, with east_ready high. It must not move before
        edge m + 3, and the tile that it starts must come out right.
      - serious
-     - west_ready rises after edge m + 2 at the earliest, as in R5.
+     - west_ready rises at edge m + 2, as in R5.
      - resets and errors (after every reset the next beat is offered from the release edge), mixed
    * - R5c
      - A reset of the minimum length (one edge) from an arbitrary start state. A register that reset does not

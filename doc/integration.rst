@@ -19,10 +19,11 @@ Release 1.2
 
 Release 1.2 is release 1.1 with one change of function, which the interface specification gives under
 Configuration beats, Status packets and Changes from release 1.1: opcode 4 clears the sticky error bits at a
-tile boundary, and at a boundary a status request, a codebook, shape or clear beat, and every beat behind a
-status request wait until the previous tile's done marker and any earlier status packet have left. Firmware
-that reads the error bits between layers sends opcode 3 and then opcode 4 after a tile's last activation beat;
-the packet then shows every error of the tiles before it, and the clear removes exactly those.
+tile boundary, and at a boundary a status request and a codebook, shape or clear beat wait until the previous
+tile's done marker has left and any earlier status packet has been formed, and every beat behind a status
+request waits until its packet has been formed. Firmware that reads the error bits between layers sends opcode
+3 and then opcode 4 after a tile's last activation beat; the packet then shows every error of the tiles before
+it, and the clear removes exactly those.
 
 The change is an engineering change order on the routed database of release 1.1. The pins, their order, the
 outline, the power grid, the clock tree and the place of every cell of release 1.1 stay as they are, and the

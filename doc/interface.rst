@@ -115,13 +115,12 @@ parsed. A group without lists (group 1 when C = 1) writes no words, so one of it
 open only during the two cycles in which it is parsed. Whether such a beat among the last activation beats
 starts the next tile therefore depends on the cycle, and a sender must not rely on it.
 
-Status requests (opcode 3) may come anywhere in the stream. Codebook, shape and clear beats (opcodes 1, 2
-and 4) belong at a tile boundary. There they wait in the west port's buffer, which then fills and holds
-west_ready low, until the previous tile's done marker has left on the east port and no earlier status packet
-is waiting or in flight (see Status packets). Then a
-codebook or shape takes effect for the next tile, and a clear clears the error bits at once. Inside a tile
-these beats are dropped and error bit 0 is set, because holding them would block the rest of the tile behind
-them.
+Status requests (opcode 3) may come anywhere in the stream. Codebook, shape and clear beats (opcodes 1, 2 and
+4) belong at a tile boundary. There they wait in the west port's buffer, which then fills and holds west_ready
+low, until the previous tile's done marker has left on the east port and no earlier status packet is waiting
+or in flight (see Status packets). Then a codebook or shape takes effect for the next tile, and a clear clears
+the error bits at once. Inside a tile these beats are dropped and error bit 0 is set, because holding them
+would block the rest of the tile behind them.
 
 Computation
 -----------
@@ -176,7 +175,8 @@ Status packets
 A status request is answered through the lowest-priority east slot, so a status packet can appear between
 any two other east beats, but it never changes the order of the others. One status packet can wait at a time.
 The packet is formed seven cycles after its request wins the slot, and shows the sticky error bits and the
-shape of that cycle. Every error caused by a tile is recorded by the time that tile's done marker has left.
+shape of that cycle. A packet is waiting until its request wins the slot, and in flight from then until it is
+formed. Every error caused by a tile is recorded by the time that tile's done marker has left.
 
 Inside a tile, a request is taken as soon as no earlier packet waits for its slot, and a second request waits
 at the west port until the first has won its slot. The packet shows every error recorded before its request
@@ -234,6 +234,8 @@ Bit  Name                 Set when
 5    position_overflow    an entry with a nonzero code lies at position 64 or beyond
 ===  ===================  =====================================================================
 
+Bits 0 and 1 are recorded when their beat leaves the west port's buffer, before the next beat is taken.
+
 Stream errors
 ~~~~~~~~~~~~~
 
@@ -243,12 +245,13 @@ defined:
 - A malformed length n is taken as 4 x min(16, max(1, ceil(n/4))). The list is parsed and computed with this
   length (for example n = 127 is taken as 64 and n = 0 as 4).
 - The first activation beat of a block ends both groups' lists for that block. A list that is not complete
-  by then, and every later list of the group, counts as missing. A missing list takes one issue cycle and adds
-  zero to the partial sums. Error bit 3 is set.
+  by then, and every later list of the group, counts as missing. A missing list takes one issue cycle, adds
+  zero to the partial sums and sets no bit 5. Error bit 3 is set.
 - Entry beats of a group that arrive after the group's last list of the block is complete, and before the
   block's first activation beat, are dropped and error bit 3 is set.
 - Words past the 256th of a group's block are dropped and error bit 4 is set. Every list that does not fit
-  completely counts as missing, so an overflow also sets error bit 3.
+  completely counts as missing, so an overflow also sets error bit 3. A surplus beat sets bit 3 only, also
+  past the 256th word.
 - Only an entry beat that starts after the group's last list is complete is surplus. If the last list ends in
   word 0 of a beat, word 1 of that beat is the ignored word. Every entry beat of a group that has no channels
   (group 1 when C = 1) is surplus.
@@ -275,10 +278,11 @@ behaves the same way.
 
 In the last block of a tile, the quad that holds a channel's last four entries needs an east slot. A group
 asks for it two cycles after the read. If it does not get it, the group reads the same quad again three cycles
-after the first read, and asks again, until it gets the slot. When both groups ask in the same cycle, the group
-that did not receive the most recent sum-beat slot wins (status and marker slots do not count). After reset
-group 0 wins the first tie. A slot is also refused
-while the east queue has no room for the beat, which happens only under east back-pressure.
+after the first read, and asks again, until it gets the slot. When both groups ask in the same cycle, the
+group that did not receive the most recent sum-beat slot wins (status and marker slots do not count). Reset
+counts group 1 as the group that received the most recent sum-beat slot, so group 0 wins a tie that comes
+before any sum beat. A slot is also refused while the east queue has no room for the beat, which happens only
+under east back-pressure.
 
 Latency
 ~~~~~~~
@@ -287,8 +291,9 @@ A channel's sum beat is loaded into the east output register exactly 9 cycles af
 quad was read (the read that won the slot). With east_ready high and no earlier beat waiting, east_valid is high
 with the beat from edge R + 9 and the beat moves at edge R + 10. The latency is the same for every channel.
 
-A block's activation beats are taken only once the previous block's last quads have passed the gather, so the
-16 beats of block b+1 start to move a few cycles after the last read of block b.
+A block's activation beats are taken only once the previous block's last quads have passed the gather, so
+block b+1's first activation beat is taken a few cycles after the last read of block b. Up to two of its beats
+can move earlier and wait in the west port's buffer.
 
 Reset
 -----
@@ -298,9 +303,9 @@ rst_n is sampled at every rising edge of clk. Let k be the first edge at which i
 - A west beat that moves at edge k is dropped, together with all work in flight. An east beat that moves at
   edge k has left the block.
 - west_ready and east_valid are low from edge k, for as long as rst_n is low, and until the reset pipeline
-  has released the block. If m is the first edge at which rst_n is sampled high again, west_ready is high
-  again after edge m + 2 at the earliest, so the first beat can move at edge m + 3. east_valid stays low until
-  new results are ready.
+  has released the block. If m is the first edge at which rst_n is sampled high again, west_ready rises at
+  edge m + 2, so a beat offered then moves at edge m + 3. east_valid stays low until new results are ready.
+- While rst_n is low, and until west_ready rises, the sender may change or withdraw an offered beat.
 - Reset clears every valid bit, counter, bank pointer and busy bit, the east queue, the pending status packet,
   the sticky error bits and the codebook, and sets the shape to C = 1 and B = 1. It leaves the activation
   window, the memories and other data registers as they are.
@@ -321,8 +326,8 @@ The ideal time of a block is 16 cycles of window load plus the largest of
 The ideal time of a stream of tiles is the entry beats of its first block plus the sum of the ideal times of
 its blocks. The block reaches at least 0.95 of that on a sustained workload of 3x3 convolution tiles (C = 64,
 B = 9, about 75% zero weights) with the groups' entry beats alternating and east_ready high. The count of the
-workload run starts at the edge at which its first west beat moves and ends at the edge at which its last east
-beat moves.
+workload run starts at the edge at which its first west beat (the codebook beat) moves and ends at the edge at
+which its last east beat moves.
 
 Scan
 ----
@@ -334,21 +339,24 @@ scan_out carries no meaning. The chains are inserted in the layout, so in the RT
 Changes from release 1.1
 ------------------------
 
-================================================  =============================================================
-Release 1.1                                       Release 1.2
-================================================  =============================================================
-opcode 4 is unknown and sets error bit 1          opcode 4 clears the error bits at a tile boundary and is
-                                                  dropped with error bit 0 inside a tile
-a status request at a boundary is taken at once,  it waits until the previous tile's done marker has left, so
-so its packet can miss the errors of the          the packet shows every error of that tile
-previous tile's last block
-the beats behind a status request are taken at    at a boundary they wait until the packet is formed, so the
-once, so the packet can show their errors         packet shows none of their errors
-the 16th activation beat of a tile's last block   entry beats among those activation beats start the next
-is always a boundary, so an opcode 1 or 2         tile, so an opcode 1, 2 or 4 behind them is dropped with
-behind entry beats sent among the activation      error bit 0
-beats takes effect with the next block partly
-loaded
-================================================  =============================================================
++----------------------------------------------------+------------------------------------------------------------+
+| Release 1.1                                        | Release 1.2                                                |
++====================================================+============================================================+
+| opcode 4 is unknown and sets error bit 1           | opcode 4 clears the error bits at a tile boundary and is   |
+|                                                    | dropped with error bit 0 inside a tile                     |
++----------------------------------------------------+------------------------------------------------------------+
+| a status request at a boundary is taken at once,   | it waits until the previous tile's done marker has left,   |
+| so its packet shows the errors of every beat       | so the packet shows every error of that tile               |
+| before the previous tile's last block and can miss |                                                            |
+| those of that block                                |                                                            |
++----------------------------------------------------+------------------------------------------------------------+
+| the beats behind a status request are taken at     | at a boundary they wait until the packet is formed, so the |
+| once, so the packet can show their errors          | packet shows none of their errors                          |
++----------------------------------------------------+------------------------------------------------------------+
+| the 16th activation beat of a tile's last block is | entry beats among those activation beats start the next    |
+| always a boundary, so an opcode 1 or 2 behind      | tile, so an opcode 1, 2 or 4 behind them is dropped with   |
+| entry beats sent among the activation beats takes  | error bit 0                                                |
+| effect with the next block partly loaded           |                                                            |
++----------------------------------------------------+------------------------------------------------------------+
 
 Ports, formats, the read schedule, the latency and the throughput are as in release 1.1.
