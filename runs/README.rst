@@ -39,6 +39,7 @@ Run  Date        Commit   Stage reached        WNS (ps)   TNS (ps)  Hold   Overf
 27   2026-12-24  c56551a  ECO, full proof      +13.1      0         +5.9   0         0    +93 cells, 4 slew pins over
 28   2026-12-24  bec79cb  clean build, 1.2     +15.1      0         +5.9   0         0    +94 cells; SIGNOFF OPEN
 29   2026-12-25  5ed2995  patch search, 1.2    +14.1      0         +5.6   0         0    +65 cells; SIGNOFF OPEN
+30   2026-12-25  b83912c  rebuild, both        +14.1      0         +5.6   0         0    new machine; same results
 ===  ==========  =======  ===================  =========  ========  =====  ========  ===  ============================
 
 Runs 08 to 10, 15 to 21 and 23 to 29 time with extracted or global-route parasitics as named in their records. Runs 10,
@@ -54,4 +55,4 @@ Records: ``01_synthesis.rst``, ``02_timing_driven_placement.rst``, ``03_first_pl
 ``17_timing_eco.rst``, ``18_signoff.rst``, ``19_eco_signoff.rst``, ``20_signoff.rst``, ``21_clean_signoff.rst``,
 ``22_psum_read_check.rst``, ``23_release.rst``, ``24_hold_eco.rst``,
 ``25_release_1_1.rst``, ``26_eco_first_signoff.rst``, ``27_eco_full_proof.rst``,
-``28_release_1_2.rst``, ``29_eco_patch_search.rst``.
+``28_release_1_2.rst``, ``29_eco_patch_search.rst``, ``30_rebuild.rst``.

@@ -20,7 +20,10 @@ passed), release 1.2 SIGNOFF OPEN (29 passed, goals open), and the project's sca
 checks passed on both final databases. That checkout's release 1.1 stages had been built from an empty
 folder at 9aef805 and were found up to date, as their inputs have not changed since (run 28 showed the
 rebuild equal to the working tree's byte for byte). The RTL of release 1.1 is frozen (the plan, RTL freeze);
-release 1.2's changes are the patch in `eco/`.
+release 1.2's changes are the patch in `eco/`. Run 30 rebuilt both releases from an empty build folder on a
+replaced machine at b83912c (`make signoff`, exit 0, 2 h 18 min) and gave the same verdicts and figures;
+release 1.1's files matched run 28's checksums, all but the func constraints view, whose four macro derate
+lines came out in another order (runs/30_rebuild.rst).
 
 ## Releases
 
@@ -103,7 +106,7 @@ same database. The RTL has not changed since f74c763.
 | Cells | planned 50,000, limit 100,000 | 56,389 synthesized, 63,091 placed without taps and fill | run 25, size | within limit |
 | Outline, utilization | die area at most 25,547.0 um2, aspect 1.59 to 1.61 | die 202.176 x 126.360 um (25,547.0 um2, 1.600), 47.0% at the floorplan, 53.3% routed | run 25, goals | met |
 | Testbench, coverage, mutants | pass, 90%, 85% and 70% | 10 runs pass, 100% lines and branches, 29/30 and 20/20 | run 25 | met |
-| `make signoff` run time from a clean checkout | about 4 hours | SIGNOFF PASS after 71 min (2 h 8 min in run 21, on another machine) | run 25 | met |
+| `make signoff` run time from a clean checkout | about 4 hours | both releases in 2 h 18 min from an empty build folder (run 30); release 1.1 alone 71 min (run 25) | runs 25, 30 | met |
 
 Release 1.2 beside release 1.1, from sign-off's runs in the clean-checkout `make signoff` of 5ed2995 (run 29):
 
