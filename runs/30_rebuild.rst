@@ -73,6 +73,18 @@ release 1.2's files, so they are listed here for the next rebuild::
     30d85d050ef526261bd4d6dba0a1cae4bf4a66068a24cd48c2ed2671e0ad18d8  views/dabih_spe.func.sdc
     1961c3d4c05cfc13480de82775242e12a9b20bfb13e031b61a2aa929a4320c1c  views/dabih_spe.shift.sdc
 
+Release runs
+------------
+
+At 5f80295, the commit that records this run, on the same build (``signoff run ... --release``, each with its
+own ``--out``, side by side, 13 min)::
+
+    SIGNOFF PASS dabih_spe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  goals        9 of 10 items passed
+    SIGNOFF FAIL dabih_spe_eco1 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.2 fails only its pending goal of at most 60 cells added (65), as in run 29.
+
 Not checked
 -----------
 

@@ -29,8 +29,8 @@ lines came out in another order (runs/30_rebuild.rst).
 
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
-| 1.2 (open) | 0331b5b (layout of 5ed2995) | 29 | SIGNOFF OPEN, 29 passed, goal cells_added 65 (at most 60) open; `--release`: SIGNOFF FAIL, 29 passed, failed only goals | opcode 4 clears the sticky error bits at a tile boundary, and the boundary fixes E1 to E3 of the design review; a patch of 64 cells and one repair buffer on release 1.1's routed database |
-| 1.1 | 1c868e7 (`v1.1`); again at 0949b59, 6323333 and 0331b5b | 25, 28, 29 | SIGNOFF PASS, `--release`, 29 passed | the timing ECO adds delay cells where the extraction reads hold under 5 ps after the repair (run 24): FF hold +5.8 ps, was +0.9 |
+| 1.2 (open) | 0331b5b (layout of 5ed2995); rebuilt at 5f80295 | 29, 30 | SIGNOFF OPEN, 29 passed, goal cells_added 65 (at most 60) open; `--release`: SIGNOFF FAIL, 29 passed, failed only goals (runs 29 and 30) | opcode 4 clears the sticky error bits at a tile boundary, and the boundary fixes E1 to E3 of the design review; a patch of 64 cells and one repair buffer on release 1.1's routed database |
+| 1.1 | 1c868e7 (`v1.1`); again at 0949b59, 6323333, 0331b5b and 5f80295 | 25, 28, 29, 30 | SIGNOFF PASS, `--release`, 29 passed | the timing ECO adds delay cells where the extraction reads hold under 5 ps after the repair (run 24): FF hold +5.8 ps, was +0.9 |
 | 1.0 | 40db60f (`v1.0`) | 23 | SIGNOFF PASS, `--release`, 29 passed | first release |
 
 Signed off at 1c868e7: the flat block at 941 ps in the `func` and `shift` modes at SS, TT and FF, with every
